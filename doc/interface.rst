@@ -1,0 +1,831 @@
+Interface of wisun_bb
+=====================
+
+``wisun_bb`` is the receive and transmit baseband of a sub-GHz Wi-SUN router.
+This page specifies what you see at its ports and in its registers, fully enough
+to build a testbench or a driver from it. Every time is in cycles of ``clk_bb``
+(8.333 ns) unless it names ``clk_ring`` or microseconds (us).
+
+Ports
+-----
+
+Every port is registered at the block's edge. An input goes straight into a
+flip-flop and an output comes straight from one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - clock
+     - function
+   * - ``clk_bb``
+     - 1
+     - in
+     -
+     - baseband clock, 120 MHz
+   * - ``rst_bb_n``
+     - 1
+     - in
+     - async
+     - baseband reset, active low
+   * - ``synth_word``
+     - 16
+     - out
+     - clk_bb
+     - synthesizer channel word, valid with ``synth_load``
+   * - ``synth_load``
+     - 1
+     - out
+     - clk_bb
+     - one-cycle pulse that loads ``synth_word``
+   * - ``dac_i``, ``dac_q``
+     - 12 each
+     - out
+     - clk_bb
+     - transmit baseband samples, two's complement
+   * - ``dac_valid``
+     - 1
+     - out
+     - clk_bb
+     - high one cycle in four while a frame is sent
+   * - ``adc_i``, ``adc_q``
+     - 12 each
+     - in
+     - clk_bb
+     - wideband receive samples, two's complement
+   * - ``adc_valid``
+     - 1
+     - in
+     - clk_bb
+     - high one cycle in four (30 MS/s)
+   * - ``tx_axis_*``
+     - 32 data, 4 keep
+     - in
+     - clk_bb
+     - AXI4-Stream slave: frames to transmit
+   * - ``rx_axis_*``
+     - 32 data, 4 keep, 3 id
+     - out
+     - clk_bb
+     - AXI4-Stream master: received frames and sweep reports
+   * - ``clk_ring``
+     - 1
+     - in
+     -
+     - register ring clock, 20 MHz, asynchronous to ``clk_bb``
+   * - ``rst_ring_n``
+     - 1
+     - in
+     - async
+     - register ring reset, active low
+   * - ``ring_in_data``, ``ring_in_valid``
+     - 8, 1
+     - in
+     - clk_ring
+     - ring bytes from the previous node
+   * - ``ring_out_data``, ``ring_out_valid``
+     - 8, 1
+     - out
+     - clk_ring
+     - ring bytes to the next node
+   * - ``scan_en``, ``test_mode``
+     - 1, 1
+     - in
+     - static
+     - scan shift enable and test mode, both 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - 8, 8
+     - in, out
+     - scan clock
+     - scan chains 0 to 6 on ``clk_bb``, chain 7 on ``clk_ring``
+
+The streams follow AXI4-Stream: a beat moves in a cycle where ``tvalid`` and
+``tready`` are both high. ``tkeep`` is all ones except on the last beat of a
+packet, where it marks the valid bytes from bit 0 upwards. Bytes are little
+endian: byte 0 of a beat is bits 7 to 0.
+
+Resets
+------
+
+``rst_bb_n`` and ``rst_ring_n`` are asserted asynchronously and released
+through a two-stage synchronizer of their own clock. In test mode the
+synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it does
+   * - ``rst_bb_n``
+     - 8 ``clk_ring`` cycles (400 ns, 48 ``clk_bb`` cycles)
+     - clears every ``clk_bb`` register and restarts the time base at 0
+   * - ``rst_ring_n``
+     - 8 ``clk_ring`` cycles (400 ns, 48 ``clk_bb`` cycles)
+     - clears the ring node and the ring half of the bridge
+
+The minimum lengths let the other clock's synchronizers see the reset and let
+the bridge's handshake return to idle on both sides.
+
+While ``clk_bb`` is in reset, ``tx_axis_tready``, ``rx_axis_tvalid``,
+``synth_load`` and ``dac_valid`` are low, and a ring access to a ``clk_bb``
+register completes at once with status ``BB_RESET``. A transmit frame that was
+partly received is discarded, and a receive packet that was partly sent is
+abandoned without ``tlast``. The host bridge's stream logic must be reset with
+``rst_bb_n``, since AXI4-Stream assumes one reset on both sides.
+
+The time base restarts at 0 after a ``clk_bb`` reset, so every stored timestamp
+is void. After the release the hop engine walks the neighbor table and clears
+every valid flag, one record a cycle (512 cycles). ``STATUS.ready`` then rises,
+and only then does ``tx_axis_tready`` rise and do table accesses complete. A
+register access that does not touch the tables completes during the walk. The
+sticky bit ``RING_STATUS.bb_reset_seen`` in the ``clk_ring`` domain is set by
+every ``clk_bb`` reset and tells the host to rewrite the neighbor table.
+
+While ``clk_ring`` is in reset, ``ring_out_valid`` is low and ring input is
+ignored. A register access that was in flight is either completed on the
+``clk_bb`` side or dropped there, never half applied. A write to the neighbor
+table is applied whole or not at all.
+
+Register ring
+-------------
+
+Nodes form a daisy chain. The host sends packets into the first node and
+receives them from the last. A packet is 8 bytes on consecutive ``clk_ring``
+cycles with ``ring_in_valid`` high. Between packets ``ring_in_valid`` is low for
+at least one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - request
+     - response
+   * - 0
+     - hop count
+     - hop count, unchanged (0)
+   * - 1
+     - command: bit 0 write, bit 7 = 0
+     - bit 0 as received, bits 6 to 4 status, bit 7 = 1
+   * - 2, 3
+     - register address, most significant byte first
+     - as received
+   * - 4 to 7
+     - write data, most significant byte first (ignored by a read)
+     - read data, or the write data as received
+
+A node forwards every response, and every request whose hop count is not 0
+with the hop count decreased by one, one ``clk_ring`` cycle after it arrives.
+A request with hop count 0 is taken by the node: nothing is forwarded, the
+access is performed, and the node then sends the 8-byte response. The host
+keeps one request on the ring at a time and waits for its response before it
+sends the next. The response to a ``clk_bb`` register comes within 40
+``clk_ring`` cycles (2 us) after the request's last byte, or within 160 cycles
+(8 us) for a table access while a sweep or the reset walk runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - name
+     - meaning
+   * - 0
+     - ``OK``
+     - done
+   * - 1
+     - ``BB_RESET``
+     - the ``clk_bb`` domain is in reset, nothing was done
+   * - 2
+     - ``UNMAPPED``
+     - no register at that address, nothing was done
+
+Registers
+---------
+
+Registers are 32 bits wide, at 16-bit word addresses. Bits not listed read as
+0 and must be written as 0. RW registers read back what was written. Registers
+below 0x0100 are in the ``clk_ring`` domain, the rest in the ``clk_bb`` domain.
+
+Ring node
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - function
+   * - 0x0000
+     - ``RING_ID``
+     - 31:0
+     - RO
+     - 0x5753_0001
+   * - 0x0001
+     - ``RING_STATUS``
+     - 0 ``bb_reset_seen``
+     - W1C
+     - set by every ``clk_bb`` reset, cleared by writing 1
+   * -
+     -
+     - 1 ``bb_in_reset``
+     - RO
+     - the ``clk_bb`` domain is in reset now
+
+Control and status
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - function
+   * - 0x0100
+     - ``STATUS``
+     - 0 ``ready``
+     - RO
+     - the reset walk is over
+   * -
+     -
+     - 1 ``tx_busy``
+     - RO
+     - a transmit frame is held
+   * -
+     -
+     - 2 ``sweep_busy``
+     - RO
+     - a sweep runs
+   * - 0x0101
+     - ``TIME_LO``
+     - 31:0
+     - RO
+     - time base, bits 31 to 0, in us; a read latches ``TIME_HI``
+   * - 0x0102
+     - ``TIME_HI``
+     - 7:0
+     - RO
+     - time base, bits 39 to 32, as latched
+   * - 0x0103
+     - ``SCHED_CTRL``
+     - 0 ``uc_enable``
+     - RW
+     - listen on the node's own unicast schedule
+   * -
+     -
+     - 1 ``bc_enable``
+     - RW
+     - listen on the node's own broadcast schedule
+   * - 0x0104
+     - ``OWN_EUI_HI``
+     - 31:0
+     - RW
+     - own EUI-64, bytes 0 to 3 (byte 0 in bits 31 to 24)
+   * - 0x0105
+     - ``OWN_EUI_LO``
+     - 31:0
+     - RW
+     - own EUI-64, bytes 4 to 7
+   * - 0x0106
+     - ``UC_SCHED``
+     - 7:0 ``dwell_ms``
+     - RW
+     - own unicast dwell, 1 to 255 ms
+   * -
+     -
+     - 9:8 ``plan``
+     - RW
+     - own unicast channel plan
+   * - 0x0107
+     - ``BC_SCHED``
+     - 23:0 ``interval_ms``
+     - RW
+     - broadcast interval, ms
+   * - 0x0108
+     - ``BC_DWELL``
+     - 7:0 ``dwell_ms``
+     - RW
+     - broadcast dwell, 1 to 255 ms, shorter than the interval
+   * -
+     -
+     - 9:8 ``plan``
+     - RW
+     - broadcast channel plan
+   * -
+     -
+     - 31:16 ``bsi``
+     - RW
+     - broadcast schedule identifier
+   * - 0x0109
+     - ``SLOTS``
+     - 15:0 ``uc_slot``, 31:16 ``bc_slot``
+     - RO
+     - own slot numbers now
+   * - 0x010A
+     - ``TX_LEAD``
+     - 15:0
+     - RW
+     - us added to the time base for a neighbor's unicast slot, see Transmit
+   * - 0x010B
+     - ``SETTLE``
+     - 15:0
+     - RW
+     - us from the retune of a slice to the start of its CCA window
+   * - 0x010C
+     - ``TX_STATUS``
+     - 3:0 ``code``, 31:16 ``count``
+     - RO
+     - outcome of the last transmit request and the number of requests
+   * - 0x010D
+     - ``ALLOC_STAT``
+     - 1:0 ``commit_cycles``
+     - RO
+     - most cycles from a hop result at the allocator to its commit, since the last read
+   * -
+     -
+     - 15:8 ``rejects``
+     - RO
+     - requests that found no slice, saturating, cleared by the read
+
+Receiver
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - function
+   * - 0x0110
+     - ``RX_MODE``
+     - 2:0 ``rate``
+     - RW
+     - 0 = 50, 1 = 100, 2 = 150, 3 = 200, 4 = 300 kb/s
+   * -
+     -
+     - 15:8 ``preamble_bits``
+     - RW
+     - alternating bits that make a preamble, 8 to 64
+   * -
+     -
+     - 31:16 ``sfd_timeout``
+     - RW
+     - bits after the preamble in which the SFD must follow
+   * - 0x0111
+     - ``SFD``
+     - 15:0
+     - RW
+     - start-of-frame delimiter, first bit in bit 15
+   * - 0x0112
+     - ``ENERGY_CFG``
+     - 3:0 ``window``
+     - RW
+     - energy average over 2^window decimated samples, 2 to 12
+   * - 0x0113
+     - ``CCA_CTRL``
+     - 15:0 ``threshold``
+     - RW
+     - energy above which the channel is busy
+   * -
+     -
+     - 16 reserved
+     - RO
+     - reads 0; reserved for the carrier-sense select
+   * - 0x0114
+     - ``CCA_WINDOW``
+     - 15:0
+     - RW
+     - us of energy measurement after ``SETTLE`` before the CCA result is taken
+   * - 0x0118 + k
+     - ``SLICE_STATE`` k
+     - 9:0 ``channel``, 12:10 ``uses``, 13 ``receiving``, 23:16 ``drops``
+     - RO
+     - slice k's channel (plan in 9:8), its uses (unicast, broadcast, CCA), a frame in progress, dropped frames
+
+Transmitter
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - function
+   * - 0x0120
+     - ``TX_MODE``
+     - 7:0 ``preamble_bytes``
+     - RW
+     - bytes of 0x55 before the SFD, 4 to 255
+   * -
+     -
+     - 31:16 ``deviation``
+     - RW
+     - frequency deviation as a phase step per sample, 2^16 = a full turn
+
+Channel plans
+~~~~~~~~~~~~~
+
+Plan p (0 to 3) has its registers at 0x0140 + 8p.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - bits
+     - access
+     - function
+   * - 0
+     - ``PLAN_CFG``
+     - 8:0 ``count``, 24:16 ``allowed``, 31 ``enable``
+     - RW
+     - channels in the plan (1 to 256), allowed channels (0 = no exclusions), plan in use
+   * - 1
+     - ``PLAN_RECIP_COUNT``
+     - 31:0
+     - RW
+     - min(floor(2^32 / count), 2^32 - 1)
+   * - 2
+     - ``PLAN_RECIP_ALLOWED``
+     - 31:0
+     - RW
+     - min(floor(2^32 / allowed), 2^32 - 1)
+   * - 3
+     - ``PLAN_LIST_BASE``
+     - 8:0
+     - RW
+     - first entry of the plan's allowed-channel list
+   * - 4
+     - ``PLAN_SYNTH``
+     - 15:0 ``base``, 31:16 ``step``
+     - RW
+     - synthesizer word of channel 0 and its step per channel
+   * - 5
+     - ``PLAN_NCO_BASE``
+     - 23:0
+     - RW
+     - slice NCO word of channel 0, 2^24 = 30 MHz
+   * - 6
+     - ``PLAN_NCO_STEP``
+     - 23:0
+     - RW
+     - NCO step per channel
+
+Clear ``enable`` before you change a plan, wait 1 us for the hop pipeline to
+drain, and set it again when every register, mask word and list entry of the
+plan is written. A request on a disabled plan ends with an error and reaches
+neither the synthesizer nor the allocator.
+
+Tables
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - function
+   * - 0x0180 to 0x0184
+     - ``NBR_DATA`` 0 to 4
+     - 31:0
+     - RW
+     - holding registers of one neighbor record, one per bank
+   * - 0x0185
+     - ``NBR_CMD``
+     - 8:0 ``index``, 16 ``write``
+     - WO
+     - write 1: copy the holding registers into record ``index``; write 0: read record ``index`` into them
+   * - 0x0188, 0x0189
+     - ``PLAN_DATA_LO``, ``PLAN_DATA_HI``
+     - 31:0
+     - RW
+     - holding registers of one 64-bit plan memory word
+   * - 0x018A
+     - ``PLAN_CMD``
+     - 5:0 ``word``, 8 ``list``, 16 ``write``
+     - WO
+     - as ``NBR_CMD``, on the mask memory (``list`` = 0) or the list memory
+   * - 0x0190
+     - ``SWEEP``
+     - 0 ``start``
+     - WO
+     - write 1: start a sweep (ignored while one runs)
+
+A write of ``NBR_CMD`` or ``PLAN_CMD`` completes when the memory access is
+done. A record is written to all five banks in one cycle, so a hop request
+reads either the whole old record or the whole new one. A hop request accepted
+before the cycle of the write reads the old record, a later one the new.
+Transmit and listen requests take precedence over table accesses, and a table
+access takes precedence over the next sweep request.
+
+Neighbor record
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - bits
+     - field
+   * - 0
+     - 31:0
+     - EUI-64 bytes 0 to 3 (byte 0 in bits 31 to 24)
+   * - 1
+     - 31:0
+     - EUI-64 bytes 4 to 7
+   * - 2
+     - 31:0
+     - ``ts``, bits 31 to 0: time base when the schedule was heard, us
+   * - 3
+     - 23:0
+     - ``phase``: us from the start of slot ``slot_at_ts`` to ``ts``
+   * -
+     - 31:24
+     - ``dwell``: unicast dwell interval, 1 to 255 ms
+   * - 4
+     - 1:0
+     - ``plan``
+   * -
+     - 7
+     - ``valid``
+   * -
+     - 15:8
+     - ``ts``, bits 39 to 32
+   * -
+     - 31:16
+     - ``slot_at_ts``: the neighbor's unicast slot number at ``ts``
+
+Bits 6 to 2 of bank 4 are spare: they are stored and read back.
+
+Plan memories
+~~~~~~~~~~~~~
+
+The mask memory holds 4 words per plan. Bit b of word 4p + w is set when
+channel 64w + b of plan p is excluded. The list memory holds 512 entries of 8
+bits, 8 per word, entry e in bits 8(e mod 8) + 7 to 8(e mod 8) of word
+floor(e / 8). The allowed list of plan p is the entries ``list_base`` to
+``list_base + allowed - 1``, modulo 512.
+
+Hop computation
+---------------
+
+A channel is a plan index and a channel number in that plan. Everywhere it is
+carried (hop results, slice state, receive header, explicit transmit channel),
+both are given, and two channels are the same only when both agree.
+
+Slot. For a neighbor's unicast schedule, with ``now`` the time base in us when
+the request is accepted::
+
+  elapsed = (now + TX_LEAD - ts) mod 2^40       # TX_LEAD only for transmit requests
+  t       = phase + elapsed
+  slot    = (slot_at_ts + floor(t / (1000 * dwell))) mod 2^16
+
+For the node's own schedules the slot number is ``SLOTS.uc_slot`` or
+``SLOTS.bc_slot`` at the time of the request.
+
+Hash. DH1CF is the direct hash channel function of the Wi-SUN FAN Technical
+Profile Specification (its section on the direct hash channel function),
+built on the final mixing round of Bob Jenkins' lookup3 ``hashword`` with a
+three-word key and an initial value of 0::
+
+  a = b = c = 0xDEADBEEF + 12
+  a += slot
+  b += EUI-64 bytes 4 to 7      (unicast)    or  bsi << 16  (broadcast)
+  c += EUI-64 bytes 0 to 3      (unicast)    or  0          (broadcast)
+  c ^= b; c -= rot(b,14);  a ^= c; a -= rot(c,11);  b ^= a; b -= rot(a,25)
+  c ^= b; c -= rot(b,16);  a ^= c; a -= rot(c,4);   b ^= a; b -= rot(a,14)
+  c ^= b; c -= rot(b,24)
+  hash = c
+
+Arithmetic is modulo 2^32 and ``rot`` rotates left. For the node's own unicast
+schedule the EUI-64 is ``OWN_EUI``. For the broadcast schedule ``bsi`` is
+``BC_DWELL.bsi``.
+
+Channel. With the plan's ``count`` and ``allowed``::
+
+  c0 = hash mod count
+  if allowed != 0 and c0 is excluded in the mask:
+      channel = list[(list_base + hash mod allowed) mod 512]
+  else:
+      channel = c0
+
+A request ends with an error instead of a channel when the plan is disabled,
+its ``count`` is 0, the neighbor's record is not valid, or its ``dwell`` is 0.
+
+Synthesizer word. ``synth_word = (base + channel * step) mod 2^16`` with the
+plan's ``PLAN_SYNTH``. ``synth_load`` pulses for one cycle with it.
+
+Latency. ``synth_load`` rises at most 26 cycles after the cycle in which the
+tx_axis beat with ``tlast`` is accepted, when no other request is pending. The
+design takes at most 23: 3 cycles of intake and transmit control, and 20 from
+the hop engine's accepted request to ``synth_load``.
+
+Slices and the allocator
+------------------------
+
+Each slice listens on one channel. It has three use flags: unicast listen,
+broadcast listen and CCA. A slice is free when no flag is set and no frame is
+in progress (the SFD was found and the frame is not yet written). The
+allocator takes one hop result a cycle and commits it in that cycle:
+
+1. A slice whose channel equals the result's channel and that is not free
+   gets the result's use flag.
+2. Otherwise a free slice takes the channel and the flag. The lowest free
+   index is taken.
+3. Otherwise a slice may be preempted: one with no frame in progress and no
+   flag of the result's priority or higher. The priority is CCA over
+   broadcast over unicast. Among those, one without a detected preamble is
+   taken first, and then the lowest index. A preempted slice loses its flags.
+4. Otherwise the request is rejected and counted in ``ALLOC_STAT.rejects``.
+   A rejected CCA request ends the transmit with ``NO_SLICE``.
+
+A new unicast result first clears the unicast flag wherever it is set, and the
+end of the broadcast dwell clears every broadcast flag. The CCA flag is cleared
+when the transmit has taken its CCA result. A slice whose CCA flag is set is
+never retuned. A slice with a frame in progress keeps its channel until the
+frame is written, even when its flags are cleared.
+
+When a slice takes a new channel, its NCO word ``nco_base + channel * nco_step``
+of the plan (modulo 2^24) is loaded in the next cycle, and its filters, energy
+average and preamble detector restart. The NCO word is a signed frequency: a
+carrier at ``word * 30 MHz / 2^24`` from the converter's centre frequency
+(``word`` read as a 24-bit two's complement number) is moved to 0 Hz in the
+slice.
+
+Receiving
+---------
+
+The demodulator of each slice mixes its channel to baseband, decimates to ten
+samples per symbol, discriminates the frequency, recovers symbol timing and
+slices bits. A positive frequency deviation is a 1 (I = cos, Q = sin of a
+rising phase). Signals on other channels do not disturb a slice when their
+offset from its channel is an integer multiple, 2 or more, of ten times the
+bit rate, since the decimator has its nulls there. The block neither adds nor
+checks the FCS, which is part of the PSDU. A preamble is ``RX_MODE.preamble_bits`` alternating bits. After
+it the SFD must follow within ``sfd_timeout`` bits. Then comes the PHR (16 bits,
+first bit in bit 15) and the PSDU, whose length in bytes is PHR bits 10 to 0.
+Bits of the PSDU are sent least significant first. A frame whose length is 0
+or above 2047 is dropped and counted, as is a frame that finds the slice's
+buffer still holding an unread frame.
+
+Each received frame goes out on rx_axis as one packet with ``tid`` = slice
+index:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - content
+   * - 0
+     - 2:0
+     - packet type, 1 = frame
+   * -
+     - 5:3
+     - slice index
+   * -
+     - 15:6
+     - channel (plan in 15:14, number in 13:6)
+   * -
+     - 31:16
+     - PHR
+   * - 1
+     - 31:0
+     - time base at the end of the SFD, bits 31 to 0
+   * - 2
+     - 7:0
+     - time base at the end of the SFD, bits 39 to 32
+   * -
+     - 23:8
+     - energy at the end of the SFD
+   * - 3 onwards
+     -
+     - PSDU, little endian, ``tkeep`` on the last beat, which carries ``tlast``
+
+Sweep
+-----
+
+A write of 1 to ``SWEEP.start`` resolves the current unicast channel of every
+valid neighbor, in index order, one a cycle, with ``TX_LEAD`` not applied.
+The results go out as one rx_axis packet with ``tid`` = 7, one beat per valid
+neighbor and a trailer beat with ``tlast``. A packet on rx_axis that has begun
+is finished first, and no frame packet starts while the sweep's packet runs.
+With ``rx_axis_tready`` held high and no other request, the 512 results of a
+full table leave on 512 consecutive cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - content
+   * - result
+     - 8:0
+     - neighbor index
+   * -
+     - 25:16
+     - channel (plan in 25:24)
+   * -
+     - 31
+     - error: the plan is disabled or the record's dwell is 0; the channel is 0
+   * - trailer
+     - 9:0
+     - number of result beats, 0 to 512
+
+Transmit
+--------
+
+A frame on tx_axis is a header beat followed by the PSDU, 1 to 2047 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - channel source: 0 = neighbor's unicast schedule, 1 = own broadcast schedule, 2 = explicit channel
+   * - 2
+     - ``no_cca``: skip the clear-channel assessment (acknowledgements)
+   * - 3
+     - ``gfsk``: Gaussian filter on (2-GFSK, BT = 0.5) or off (2-FSK)
+   * - 6:4
+     - rate, as ``RX_MODE.rate``
+   * - 7
+     - ``fcs32``: the PHR's FCS type bit
+   * - 17:8
+     - explicit channel (plan in 17:16)
+   * - 26:18
+     - neighbor index
+
+``tx_axis_tready`` is high while no frame is held. After ``tlast`` the block
+holds the frame and asks the hop engine for the channel. It loads the
+synthesizer, and unless ``no_cca`` is set it has a slice tuned to the channel
+as CCA. After ``SETTLE`` and then ``CCA_WINDOW`` us it takes the slice's energy:
+above ``CCA_CTRL.threshold`` the channel is busy and the frame is discarded.
+Otherwise the modulator sends ``TX_MODE.preamble_bytes`` of 0x55, the SFD, the
+PHR (FCS type in bit 12, length in bits 10 to 0) and the PSDU, at 4 cycles a
+sample on ``dac_i`` and ``dac_q``. A neighbor's unicast slot is taken at
+``now + TX_LEAD``, so the host sets ``TX_LEAD`` to the expected time to the
+first transmitted sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TX_STATUS.code``
+     - name
+     - meaning
+   * - 0
+     - ``NONE``
+     - no request since reset
+   * - 1
+     - ``SENT``
+     - the frame was sent
+   * - 2
+     - ``INVALID``
+     - the neighbor's record is not valid or its dwell is 0
+   * - 3
+     - ``PLAN_OFF``
+     - the plan is disabled or has no channels
+   * - 4
+     - ``BUSY``
+     - CCA found the channel busy
+   * - 5
+     - ``NO_SLICE``
+     - no slice could take the CCA
+   * - 6
+     - ``LENGTH``
+     - the PSDU was empty or longer than 2047 bytes
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a ring write to record n and a hop request on neighbor n
+     - the request reads the whole old or the whole new record, by the order of the two in the hop engine's input slot
+   * - a plan memory write and a request that reads the plan
+     - the write travels with its bubble to the plan-read stage, so the request reads the memory before or after the write, by their order at the input
+   * - transmit, listen and sweep requests in one cycle
+     - transmit first, then the slot timer (unicast before broadcast), then a table access, then the sweep
+   * - two slices on one channel
+     - cannot happen: the allocator reuses the slice that is on the channel
+   * - unicast listen and CCA request on one channel
+     - the CCA reuses the listening slice, whose channel then stays until the CCA result is taken
+   * - sweep and frame packets on rx_axis
+     - a started packet is finished first; while the sweep runs no frame packet starts
+   * - transmit and sweep
+     - a transmit request takes the input slot and the sweep waits a cycle
