@@ -1,0 +1,20 @@
+// Clock gate cell, behavioural model for unit simulation
+module sg13g2_slgcp_1 (
+  input  wire GATE,
+  input  wire SCE,
+  input  wire CLK,
+  output wire GCLK
+);
+
+  reg enable_latched;
+
+  // Latch the enable while the clock is low
+  always @(CLK or GATE or SCE) begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

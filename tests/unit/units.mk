@@ -1,0 +1,45 @@
+# Unit testbenches of wisun_bb
+
+SRAM_MODELS := $(PDK_REF)/sg13g2_sram/verilog
+CELL_MODELS := tests/models/sg13g2_slgcp_1.v
+
+UNITS := hop_engine demod_slice slice_allocator cca_decision slot_timer tx_path gfsk_modulator rx_stream ring
+
+UNIT_FILES_hop_engine := rtl/wisun_pkg.sv rtl/clock_gate.sv $(CELL_MODELS) \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  rtl/sram_sp_512x32.sv rtl/sram_sp_64x64.sv \
+  rtl/hop_sweep.sv rtl/hop_slot.sv rtl/hop_hash.sv rtl/hop_reduce.sv rtl/hop_engine.sv
+UNIT_ARGS_hop_engine := +vectors=tests/cases/hop_vectors.txt
+
+UNIT_FILES_demod_slice := rtl/wisun_pkg.sv $(sort $(wildcard rtl/demod_*.sv)) rtl/clock_gate.sv $(CELL_MODELS)
+
+UNIT_FILES_slice_allocator := rtl/wisun_pkg.sv rtl/slice_allocator_lowest.sv rtl/slice_allocator_victim.sv \
+  rtl/slice_allocator.sv
+UNIT_ARGS_slice_allocator := +vectors=tests/cases/alloc_vectors.txt
+
+UNIT_FILES_cca_decision := rtl/cca_decision.sv
+UNIT_FILES_slot_timer := rtl/slot_timer.sv
+UNIT_FILES_tx_path := rtl/wisun_pkg.sv rtl/tx_ingest.sv rtl/tx_control.sv
+
+UNIT_FILES_gfsk_modulator := rtl/wisun_pkg.sv rtl/gfsk_modulator.sv rtl/gfsk_pulse_table.sv rtl/gfsk_sine_table.sv \
+  rtl/clock_gate.sv $(CELL_MODELS)
+UNIT_FILES_rx_stream := rtl/wisun_pkg.sv rtl/rx_stream.sv rtl/rx_stream_output.sv rtl/rx_stream_sweep_fifo.sv \
+  rtl/clock_gate.sv $(CELL_MODELS)
+
+UNIT_FILES_ring := rtl/wisun_pkg.sv rtl/sync_cell.sv rtl/reset_sync.sv rtl/ring_node.sv rtl/ring_bridge.sv \
+  rtl/config_registers.sv
+
+U := $(BUILD)/unit
+
+# Run one unit testbench in the simulator and keep its log
+$(U)/%.log: tests/unit/%_tb.sv $$(UNIT_FILES_$$*) tests/unit/units.mk
+	@mkdir -p $(U)
+	@printf '%s\n' $(UNIT_FILES_$*) tests/unit/$*_tb.sv > $(U)/$*.f
+	@echo "unit $*"
+	@$(call sim_run,$(U)/$*.f,$*_tb,1) $(UNIT_ARGS_$*) > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@grep -q '^UNIT PASS' $@.new || { tail -20 $@.new; echo "unit $*: no UNIT PASS"; exit 1; }
+	@mv $@.new $@
+	@grep '^UNIT' $@
+
+unit: $(foreach u,$(UNITS),$(U)/$(u).log)
