@@ -1,0 +1,145 @@
+# Implementation flow of wisun_bb
+
+SHELL  := /bin/bash
+DESIGN := wisun_bb
+BUILD  := build
+B      := $(BUILD)/$(DESIGN)
+
+RTL_FILES := rtl/wisun_pkg.sv $(filter-out rtl/wisun_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC       ?= constraints/func.sdc
+SDC_FILES := $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc))
+
+include tools/tools.mk
+
+.SECONDEXPANSION:
+include tests/unit/units.mk
+
+FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk $(SDC_FILES)
+
+.PHONY: all synth floorplan pdn place ci-flow equiv check-floorplan check-floorplan-bad check-placed picture clean unit model generated FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(B)/synth.v
+floorplan: $(B)/floorplan.odb
+pdn: $(B)/pdn.odb
+place: $(B)/placed.odb
+
+# Make the build folder, a plain one where no link is there
+$(B):
+	@test -d $(BUILD) || mkdir -p $(BUILD)
+	@mkdir -p $(B)
+
+# Write the hash of a stage's inputs, and touch it only when it changes
+define stamp
+@sha256sum $(filter-out FORCE $(B),$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# Note the start of a stage, and its run time at the end
+start_clock = @date +%s > $(B)/$(1).start
+define stop_clock
+@echo "$(1) $$(( $$(date +%s) - $$(cat $(B)/$(1).start) )) s" | tee $(B)/$(1).time
+@rm -f $(B)/$(1).start
+endef
+
+# Synthesis
+$(B)/synth.inputs: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE | $(B)
+	$(stamp)
+
+$(B)/synth.v: $(B)/synth.inputs
+	@echo "synthesis of $(DESIGN)"
+	@rm -rf $(B)/stages
+	$(call start_clock,synth)
+	$(call synth_run,$(B),$(SDC),$(RTL_FILES))
+	$(call stop_clock,synth)
+
+# Layout stages, each from the one before
+$(B)/floorplan.inputs: $(B)/synth.v flow/floorplan.tcl flow/pin_order.tcl $(FLOW_COMMON) FORCE | $(B)
+	$(stamp)
+$(B)/pdn.inputs: $(B)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE | $(B)
+	$(stamp)
+$(B)/scan_swap.inputs: $(B)/pdn.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE | $(B)
+	$(stamp)
+$(B)/place_global.inputs: $(B)/scan_swap.odb flow/place_global.tcl $(FLOW_COMMON) FORCE | $(B)
+	$(stamp)
+$(B)/scan_stitch.inputs: $(B)/place_global.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE | $(B)
+	$(stamp)
+$(B)/repair.inputs: $(B)/scan_stitch.odb flow/repair.tcl $(FLOW_COMMON) FORCE | $(B)
+	$(stamp)
+$(B)/placed.inputs: $(B)/repair.odb flow/place_detail.tcl $(FLOW_COMMON) FORCE | $(B)
+	$(stamp)
+
+$(B)/%.odb: $(B)/%.inputs
+	@echo "stage $*"
+	$(call start_clock,$*)
+	$(call pnr_run,flow/$(or $(STAGE_SCRIPT_$*),$*).tcl,$(B)/$*.log)
+	$(call stop_clock,$*)
+
+STAGE_SCRIPT_placed := place_detail
+
+$(B)/scan.v: $(B)/scan_stitch.odb
+
+# Picture of the placed layout
+$(B)/placed.png: $(B)/placed.odb flow/picture.tcl
+	DESIGN_DIR=$(B) QT_QPA_PLATFORM=offscreen $(PINNED) openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(B)/picture.log 2>&1 \
+	  || { tail -20 $(B)/picture.log; exit 1; }
+
+picture: $(B)/placed.png
+
+# Equivalence of the scan-stitched netlist with the RTL
+EQUIV_DIR = $(realpath $(B))/equiv
+equiv: $(B)/scan.v $(B)/synth.v
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp $(B)/ref.v $(B)/ref.v.boxes $(EQUIV_DIR)/in/
+	cp -r $(B)/stages $(EQUIV_DIR)/in/stages
+	python3 scripts/remove_ports.py $(B)/scan.v $(EQUIV_DIR)/in/scan.v scan_out
+	$(call equiv_run,$(EQUIV_DIR))
+
+# Floorplan and scan checks, after stitching and on the placed design
+check-floorplan: $(B)/scan_stitch.odb
+	python3 scripts/check_floorplan.py $(B)/scan_stitch.def
+
+check-placed: $(B)/placed.odb
+	python3 scripts/check_floorplan.py $(B)/placed.def
+
+# Derive a bad floorplan (a turned macro, a lost keep-out) and see the check fail on it
+check-floorplan-bad: $(B)/scan_stitch.odb
+	sed -e 's/^\(    - u_nbr_bank0\.u_sram .*\) FS ;/\1 N ;/' \
+	    -e '/PLACEMENT + COMPONENT u_plan_list/d' $(B)/scan_stitch.def > $(B)/bad_floorplan.def
+	python3 scripts/check_floorplan.py $(B)/bad_floorplan.def > $(B)/bad_floorplan.txt; test $$? -eq 1
+	grep -E '^FAIL|passed' $(B)/bad_floorplan.txt
+	grep -q '^FAIL macro orientation: u_nbr_bank0' $(B)/bad_floorplan.txt
+	grep -q '^FAIL macro keep-outs: no halo at u_plan_list' $(B)/bad_floorplan.txt
+
+# Through scan stitching, with the checks and the equivalence run
+ci-flow: check-floorplan check-floorplan-bad equiv
+
+clean:
+	rm -rf $(B)
+
+# Reference models and their self-tests
+MODEL_TESTS := hop_model.py:--self-test alloc_model.py: demod_model.py: tx_model.py:
+
+model:
+	@for entry in $(MODEL_TESTS); do \
+	  script=$${entry%%:*}; args=$${entry#*:}; \
+	  echo "model $$script"; \
+	  python3 model/$$script $$args > $(B)/model_$$script.log 2>&1 || { tail -20 $(B)/model_$$script.log; exit 1; }; \
+	  tail -1 $(B)/model_$$script.log; \
+	  grep -q ' passed, 0 failed$$' $(B)/model_$$script.log || exit 1; \
+	done
+
+model: | $(B)
+
+# Generated test inputs and tables must equal what their generators write now (the first line names the path)
+generated: | $(B)
+	@mkdir -p $(B)/generated
+	python3 model/gen_hop_vectors.py -o $(B)/generated/hop_vectors.txt --seed 7 --groups 60
+	diff <(tail -n +2 $(B)/generated/hop_vectors.txt) <(tail -n +2 tests/cases/hop_vectors.txt) > /dev/null
+	python3 model/alloc_model.py --vectors $(B)/generated/alloc_vectors.txt --seed 1 --cycles 4000 > /dev/null
+	diff <(tail -n +2 $(B)/generated/alloc_vectors.txt) <(tail -n +2 tests/cases/alloc_vectors.txt) > /dev/null
+	python3 model/gfsk_tables.py --write $(B)/generated > /dev/null
+	cmp $(B)/generated/gfsk_pulse_table.sv rtl/gfsk_pulse_table.sv
+	cmp $(B)/generated/gfsk_sine_table.sv rtl/gfsk_sine_table.sv

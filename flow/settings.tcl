@@ -1,0 +1,79 @@
+# Flow settings of wisun_bb
+
+# Libraries, from the platform where it has them, as sign-off reads them
+set platform_dir   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set pdk_ref        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef       $platform_dir/lef/sg13g2_tech.lef
+set cell_lef       $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib_slow  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_masters {
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+set sram_lefs      {}
+set sram_libs_slow {}
+foreach master $sram_masters {
+  set lef $platform_dir/lef/$master.lef
+  set lib $platform_dir/lib/${master}_slow_1p08V_125C.lib
+  if {![file exists $lef]} {
+    set lef $pdk_ref/sg13g2_sram/lef/$master.lef
+    set lib $pdk_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  }
+  lappend sram_lefs      $lef
+  lappend sram_libs_slow $lib
+}
+
+# Floorplan
+set core_utilization 0.46
+set core_aspect      0.5
+# No power ring: the margin between core and die only holds the pins
+set core_margin      10.0
+set macro_channel    45.0
+set macro_halo       10.0
+set macro_orient     MX
+set site_name        CoreSite
+set pin_layer_vertical   Metal4
+set pin_layer_horizontal Metal3
+set pin_corner_keepout   20.0
+set signal_layers    Metal2-Metal5
+set clock_layers     Metal2-Metal5
+
+# Routing tracks, on the cells' grid
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Power grid
+set rail_width          0.44
+set strap_m5_width      2.0
+set strap_m5_pitch_core 75.6
+set strap_m5_offset_core 20.79
+set strap_m5_pitch_sram 30.24
+set strap_m5_offset_sram 8.0
+set strap_tm1_width     2.2
+set strap_tm1_pitch     75.6
+set strap_tm1_offset    13.6
+
+# Scan
+set scan_twin_prefix  sg13g2_s
+set scan_flop_pattern sg13g2_df*
+set scan_skip_pattern {*sync*.stage1*}
+set scan_clock_gate   sg13g2_slgcp_1
+set scan_chains_bb    7
+set scan_chain_ring   7
+set scan_bin_width    20.0
+
+# Global placement
+set place_density_floor  0.46
+set place_density_margin 0.05
+set place_timing_driven  1
+
+# Repair
+set derate_late         1.05
+set derate_early        0.95
+set setup_uncertainty   0.25
+set repair_setup_margin 0.0
+set max_utilization     70
+
+# Detailed placement
+set detail_max_displacement {50 20}
