@@ -16,7 +16,7 @@ include tests/unit/units.mk
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk $(SDC_FILES)
 
-.PHONY: all synth floorplan pdn place ci-flow equiv check-floorplan check-floorplan-bad check-placed picture clean unit model generated FORCE
+.PHONY: all synth floorplan pdn place ci-flow equiv check-floorplan check-floorplan-bad check-placed picture clean unit model generated check-stage check-stage-bad FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -113,8 +113,26 @@ check-floorplan-bad: $(B)/scan_stitch.odb
 	grep -q '^FAIL macro orientation: u_nbr_bank0' $(B)/bad_floorplan.txt
 	grep -q '^FAIL macro keep-outs: no halo at u_plan_list' $(B)/bad_floorplan.txt
 
+# Readiness of the globally placed design in each mode: constraints that match, no unconstrained endpoint,
+# legal macros, connected supplies
+check-stage: $(B)/scan_stitch.odb flow/check_stage.tcl
+	@for sdc in constraints/func.sdc constraints/shift.sdc; do \
+	  echo "check scan_stitch in $$sdc"; \
+	  CHECK_STAGE=scan_stitch CHECK_SDC=$$sdc CHECK_GRID=0 $(call pnr_run,flow/check_stage.tcl,$(B)/check_$$(basename $$sdc .sdc).log) || exit 1; \
+	  grep '^check:' $(B)/check_$$(basename $$sdc .sdc).log; \
+	done
+
+# See the readiness check fail on constraints with a pin that does not exist and an output without a budget
+check-stage-bad: $(B)/scan_stitch.odb flow/check_stage.tcl tests/cases/bad_constraints.sdc
+	@echo "check scan_stitch in tests/cases/bad_constraints.sdc, which must fail"
+	@if (CHECK_STAGE=scan_stitch CHECK_SDC=tests/cases/bad_constraints.sdc CHECK_GRID=0 \
+	  $(call pnr_run,flow/check_stage.tcl,$(B)/check_bad.log)) > /dev/null; then echo "check passed a bad input"; exit 1; fi
+	@grep '^FAIL' $(B)/check_bad.log
+	@grep -q '^FAIL constraint matches nothing: get_pins' $(B)/check_bad.log
+	@grep -q '^FAIL check_setup -no_output_delay' $(B)/check_bad.log
+
 # Through scan stitching, with the checks and the equivalence run
-ci-flow: check-floorplan check-floorplan-bad equiv
+ci-flow: check-stage check-stage-bad check-floorplan check-floorplan-bad equiv
 
 clean:
 	rm -rf $(B)

@@ -77,3 +77,7 @@ set max_utilization     70
 
 # Detailed placement
 set detail_max_displacement {50 20}
+
+# Checks
+# Inputs that are asynchronous, bounded by set_max_delay instead of an input delay
+set async_inputs {rst_bb_n rst_ring_n}
