@@ -145,7 +145,11 @@ sticky bit ``RING_STATUS.bb_reset_seen`` in the ``clk_ring`` domain is set by
 every ``clk_bb`` reset and tells the host to rewrite the neighbor table.
 
 While ``clk_ring`` is in reset, ``ring_out_valid`` is low and ring input is
-ignored. A register access that was in flight is either completed on the
+ignored. The ring node leaves reset two ``clk_ring`` edges after
+``rst_ring_n`` rises, when its synchronizer releases it. The first byte of a
+packet may therefore be sampled at the third rising edge of ``clk_ring`` after
+``rst_ring_n`` rises, or at any later one. A packet whose first byte comes
+earlier is ignored whole, with nothing forwarded. A register access that was in flight is either completed on the
 ``clk_bb`` side or dropped there, never half applied. A write to the neighbor
 table is applied whole or not at all.
 

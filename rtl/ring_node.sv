@@ -32,16 +32,29 @@ module ring_node (
   } node_state_t;
 
   // Input register
-  // No reset here on purpose. The first byte of a packet that starts in
-  // the first cycle after rst_ring_n rises is sampled while the reset
-  // synchronizer still holds the node, and it must not be lost.
   logic [7:0] byte_data;
-  logic       byte_valid;
+  logic       input_valid;
 
   always_ff @(posedge clk) begin
-    byte_data  <= ring_in_data;
-    byte_valid <= ring_in_valid;
+    byte_data   <= ring_in_data;
+    input_valid <= ring_in_valid;
   end
+
+  // Wait for an idle cycle after reset
+  // A packet that was under way when the reset synchronizer released the
+  // node is ignored whole, since its first bytes went by unseen.
+  logic armed;
+  logic byte_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (!input_valid) begin
+      armed <= 1'b1;
+    end
+  end
+
+  assign byte_valid = input_valid && armed;
 
   // Packet position
   logic [2:0] position;

@@ -363,8 +363,9 @@ module ring_tb;
   end
 
   // Host driver
-  // A flag releases a reset one cycle ahead of the first byte, so the
-  // packet starts in the first clk_ring cycle after the reset ends.
+  // A flag releases a reset ahead of the first byte, so the packet starts
+  // in the first clk_ring cycle that the specification allows: its first
+  // byte is sampled at the third edge after rst_ring_n rises.
   task automatic send_packet(input logic [7:0] bytes [8], input bit release_ring, input bit release_bb);
     if (release_ring || release_bb) begin
       @(posedge clk_ring);
@@ -375,6 +376,9 @@ module ring_tb;
       if (release_bb) begin
         rst_bb_n = 1'b1;
       end
+    end
+    if (release_ring) begin
+      @(posedge clk_ring);
     end
     for (int i = 0; i < 8; i++) begin
       @(posedge clk_ring);
