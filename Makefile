@@ -13,10 +13,11 @@ include tools/tools.mk
 
 .SECONDEXPANSION:
 include tests/unit/units.mk
+-include flow/backend.mk
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk $(SDC_FILES)
 
-.PHONY: all synth floorplan pdn place ci-flow equiv check-floorplan check-floorplan-bad check-placed picture clean unit model generated check-stage check-stage-bad FORCE
+.PHONY: all synth floorplan pdn place ci-flow equiv check-floorplan check-floorplan-bad check-placed picture clean unit model generated check-stage check-stage-bad signoff-function signoff-early ci FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -82,11 +83,21 @@ STAGE_SCRIPT_placed := place_detail
 $(B)/scan.v: $(B)/scan_stitch.odb
 
 # Picture of the placed layout
+# $(1) stage, $(2) width in pixels, $(3) picture file
+define picture_run
+DESIGN_DIR=$(B) PICTURE_STAGE=$(1) PICTURE_WIDTH=$(2) PICTURE_FILE=$(3) QT_QPA_PLATFORM=offscreen \
+  $(PINNED) openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(B)/picture.log 2>&1 \
+  || { tail -20 $(B)/picture.log; exit 1; }
+endef
+
 $(B)/placed.png: $(B)/placed.odb flow/picture.tcl
-	DESIGN_DIR=$(B) QT_QPA_PLATFORM=offscreen $(PINNED) openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(B)/picture.log 2>&1 \
-	  || { tail -20 $(B)/picture.log; exit 1; }
+	$(call picture_run,placed,2400,$@)
 
 picture: $(B)/placed.png
+
+# Small picture of the placed layout for the run records
+runs/wisun_bb_placed.png: $(B)/placed.odb flow/picture.tcl
+	$(call picture_run,placed,900,$@)
 
 # Equivalence of the scan-stitched netlist with the RTL
 EQUIV_DIR = $(realpath $(B))/equiv
@@ -161,3 +172,16 @@ generated: | $(B)
 	python3 model/gfsk_tables.py --write $(B)/generated > /dev/null
 	cmp $(B)/generated/gfsk_pulse_table.sv rtl/gfsk_pulse_table.sv
 	cmp $(B)/generated/gfsk_sine_table.sv rtl/gfsk_sine_table.sv
+
+# Sign-off command: function checks on the sources, and the early checks on the globally placed design
+SIGNOFF_JOBS  ?= 12
+SIGNOFF_CHECKS ?= lock,design,bench,mutants
+
+signoff-function:
+	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CHECKS) --out $(BUILD)/signoff-function -j $(SIGNOFF_JOBS)
+
+signoff-early: $(B)/scan_stitch.odb
+	signoff run signoff/$(DESIGN).toml --early $(B)/scan_stitch.def --out $(BUILD)/signoff-early -j $(SIGNOFF_JOBS)
+
+# Everything that runs at each landing
+ci: model generated unit signoff-function ci-flow check-stage signoff-early

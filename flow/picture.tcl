@@ -7,5 +7,5 @@ read_lef $cell_lef
 foreach lef $sram_lefs {
   read_lef $lef
 }
-read_def $::env(DESIGN_DIR)/placed.def
-save_image -width 2400 $::env(DESIGN_DIR)/placed.png
+read_def $::env(DESIGN_DIR)/$::env(PICTURE_STAGE).def
+save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)

@@ -378,7 +378,7 @@ module wisun_bb_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Register helpers
+  // Register access
 
   bit [31:0] nbr_hold[5];
   bit        nbr_hold_known[5];

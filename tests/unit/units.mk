@@ -43,3 +43,20 @@ $(U)/%.log: tests/unit/%_tb.sv $$(UNIT_FILES_$$*) tests/unit/units.mk
 	@grep '^UNIT' $@
 
 unit: $(foreach u,$(UNITS),$(U)/$(u).log)
+
+# Top-level bench runs in the simulator, from the runs that design.json lists
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(p.split('=')[1].split()[0] for p in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_SRAMS := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach m,$(SRAMS),$(SRAM_MODELS)/$(m).v)
+BENCH_FILES := $(BENCH_SRAMS) $(CELL_MODELS) $(RTL_FILES) tb/bench_pkg.sv tb/wisun_bb_tb.sv
+
+$(U)/bench_%.log: $(BENCH_FILES) design.json
+	@mkdir -p $(U)
+	@printf '%s\n' +define+FUNCTIONAL $(BENCH_FILES) > $(U)/bench.f
+	@echo "bench +test=$*"
+	@$(call sim_run,$(U)/bench.f,wisun_bb_tb,1) +test=$* > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@test "$$(tail -1 $@.new)" = "BENCH PASS" || { tail -20 $@.new; echo "bench $*: no BENCH PASS"; exit 1; }
+	@mv $@.new $@
+	@grep '^FIGURE' $@ || true
+
+bench: $(foreach r,$(BENCH_RUNS),$(U)/bench_$(r).log)

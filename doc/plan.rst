@@ -1,0 +1,330 @@
+Plan of wisun_bb
+================
+
+``wisun_bb`` is the baseband of a sub-GHz Wi-SUN router: four demodulator
+slices that listen on four channels at once, a hop engine that resolves a
+neighbor's channel from its schedule, a slot timer and slice allocator that run
+the node's own schedules, and a GFSK modulator. It is built flat in IHP SG13G2
+with twelve SRAM macros and runs at 120 MHz. The ports and registers are
+specified in the interface description (doc/interface.rst), which this plan
+does not repeat.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``demod_slice`` (4)
+     - clk_bb, gated
+     - NCO, mixer, CIC decimator, compensating FIR, discriminator, symbol
+       timing, preamble and SFD detection, energy detector, frame writer
+   * - ``hop_engine``
+     - clk_bb, pipeline gated
+     - request arbiter, neighbor read, slot, DH1CF, reductions, plan read,
+       synthesizer word, reset walk, sweep
+   * - ``slot_timer``
+     - clk_bb
+     - microsecond time base, own unicast and broadcast schedules
+   * - ``slice_allocator``
+     - clk_bb
+     - one-cycle compare and commit of hop results to slices
+   * - ``cca_decision``
+     - clk_bb
+     - per-slice busy flag for the transmit controller
+   * - ``tx_ingest``, ``tx_control``
+     - clk_bb
+     - frame intake into the transmit buffer, transmit sequence
+   * - ``gfsk_modulator``
+     - clk_bb, gated
+     - Gaussian filter, phase integration, sine and cosine output
+   * - ``rx_stream``
+     - clk_bb, gated
+     - receive buffers and sweep report onto rx_axis
+   * - ``ring_node``, ``ring_bridge``, ``config_registers``
+     - clk_ring, both, clk_bb
+     - register ring, clock crossing, register map
+   * - ``clock_gate``, ``sync_cell``, ``reset_sync``, ``sram_*``
+     -
+     - wrappers of the kit's clock gate, synchronizers and SRAMs
+
+The receive samples enter at the north edge, pass an input register and one
+pipeline register, and fan out to the four slices. Each slice writes the PSDU
+of a frame into its own two-port buffer, and ``rx_stream`` reads the buffers
+through their second port. A transmit frame goes from tx_axis into the
+transmit buffer, its channel is resolved by the hop engine, a slice is tuned
+to it for the clear-channel assessment, and the modulator then reads the
+buffer and drives the converter.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - registers
+   * - ``clk_bb``
+     - 8.333 ns
+     - 40 ns
+     - all but the ring node and the ring half of the bridge
+   * - ``clk_ring``
+     - 50 ns
+     - 40 ns
+     - ring node and ring half of the bridge
+
+The clocks are asynchronous in both modes. The only crossing is the ring
+bridge: a four-phase request and acknowledge, each through a two-stage
+synchronizer, with the request data held in ``clk_ring`` registers without
+reset and the response held in ``clk_bb`` registers. Both directions are
+bounded in the constraints to one period of the faster clock.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer of its clock, bypassed in test mode. The ring domain also sees
+``rst_bb_n`` through a synchronizer of its own, so that it can answer ring
+accesses with ``BB_RESET`` and set ``RING_STATUS.bb_reset_seen``.
+
+The minimum low time of either reset is 8 ``clk_ring`` cycles (400 ns). The
+ring side takes at most 3 ``clk_ring`` cycles to see a ``clk_bb`` reset
+(synchronizer plus one register) and one more to drop its request, so the
+request is low before the ``clk_bb`` side leaves reset and no access is
+replayed. In the other direction the ``clk_bb`` side sees a dropped request
+within 3 ``clk_bb`` cycles. The 8-cycle figure leaves twice the margin of
+the longest of these paths.
+
+Hop engine and the transmit bound
+---------------------------------
+
+The transmit bound is 26 cycles from the tx_axis beat with ``tlast`` to
+``synth_load``. Intake takes 2 cycles (input register, then the last buffer
+write and the length), the transmit controller 1, and the hop engine 19, so
+the design takes 22 and leaves 4 cycles of margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 0
+     - arbitration (transmit, unicast listen, broadcast listen, table access,
+       sweep), request register
+   * - 1, 2
+     - address into the five neighbor banks, record read
+   * - 3
+     - record registered at the banks; elapsed time, validity, first hash step
+   * - 4 to 8
+     - phase plus elapsed time, reciprocal of the dwell, product, quotient,
+       remainder and correction, slot number
+   * - 9 to 11
+     - hash, two of the seven steps a cycle
+   * - 12 to 14
+     - both reductions by reciprocal, remainders, corrections, list entry
+   * - 15, 16
+     - mask and list words addressed together, read
+   * - 17
+     - exclusion bit, list byte, channel select
+   * - 18
+     - synthesizer word ``base + channel * step``, result registers
+   * - 19
+     - ``synth_load`` and the results to the allocator and transmit control
+
+The stage count follows from the slow-corner cell delays. A two-input gate
+at 1.08 V and 125 C with a fan-out of two takes 0.1 to 0.2 ns and a mux or
+XOR about 0.25 ns, and a stage has about 6.5 ns after the uncertainty, the 5%
+derate and the scan flip-flop's setup. One DH1CF step is a 32-bit subtraction
+after an XOR, about 2.5 ns, so two fit a stage and the seven steps take
+three stages with the first b and c steps moved ahead. A 41-by-32-bit product
+needs a partial-product tree and a carry-propagate adder of 60 bits, which
+take two stages.
+
+The two divisions are multiplications by a reciprocal and one correction.
+For a dividend ``x`` below 2^k and ``R = floor(2^k / n)``, the estimate
+``floor(x * R / 2^k)`` is the true quotient or one less, because
+``x * R / 2^k > x / n - x / 2^k > x / n - 1``. The slot uses ``k = 41`` with a
+table of ``floor(2^41 / (1000 * dwell))`` for every dwell from 1 to 255, so the
+remainder fits 19 bits. The reductions use ``k = 32`` with the plans'
+reciprocals, clamped to ``2^32 - 1`` for a count of 1, so the remainder fits 10
+bits. The reference model checks both exhaustively over every divisor.
+
+The allocator's compare and commit is one cycle and is never multicycle,
+because a second cycle would let two slices take one channel. Everything
+that depends only on the slices' state is worked out in parallel with the
+channel compare, so the loop is a 10-bit compare, an OR over four slices and
+the take mux.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - use
+   * - ``u_nbr_bank0`` to ``u_nbr_bank4``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - neighbor table, 32 bits of each 160-bit record per bank
+   * - ``u_plan_mask``, ``u_plan_list``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - exclusion masks, allowed-channel lists
+   * - ``u_rx_buf0`` to ``u_rx_buf3``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - receive PSDU, one per slice
+   * - ``u_tx_buf``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - transmit PSDU
+
+The macro area is 1.182 mm2. At the slow corner the macros' clock-to-output
+is 6.4 to 6.7 ns, about 7.0 ns with 5% derate, against 8.083 ns of period
+after the setup uncertainty. Every read output therefore goes into a
+flip-flop of its wrapper with no logic in between, and that flip-flop must
+sit at the macro's pins: the 1 ns left covers the flip-flop's setup and a
+short wire only. Reads take two cycles as a result, which the hop pipeline
+and ``rx_stream`` plan for.
+
+Size
+----
+
+The first synthesis of the whole RTL, with four slices, gave 61,224 cells, of
+which 9,727 are flip-flops, and 0.96 mm2 of cells (1.10 mm2 with scan
+flip-flops). The plan
+expected 32,000 cells. The excess is in the hop engine (about 20,000 cells:
+the 41-by-32-bit slot product, the two 32-bit reductions and the reciprocal
+table), the register map (1,281 flip-flops, of which 688 hold the four plans)
+and the slices' decimators. Four slices are kept although three would come
+nearer 32,000 cells, because the requirements list four receive buffers and
+twelve macros. The count is within the specification's bar of 64,000 cells.
+
+Ports and pins
+--------------
+
+Every stream and the synthesizer control leave on the north edge, the ring
+enters on the west edge and leaves on the east edge. The order, written and
+frozen with the RTL in ``flow/pin_order.tcl``, follows the data flow of the
+floorplan from west to east: ``synth_word`` and ``synth_load`` above the
+neighbor banks, the dac outputs above the modulator, ``clk_bb`` and
+``rst_bb_n``, the adc inputs above the slices, then ``tx_axis`` and
+``rx_axis`` above the receive buffers. The scan ports sit in the macro
+channels of the west (inputs) and east (outputs) edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget
+     - driver
+     - load
+     - reason
+   * - converter streams
+     - 3.3 ns
+     - sg13g2_buf_2
+     - 5 fF
+     - the converter interface abuts the block
+   * - host streams
+     - 4.2 ns
+     - sg13g2_buf_4
+     - 20 fF
+     - the host bridge sits about 150 um away across a channel
+   * - synthesizer
+     - 4.5 ns
+     - (output)
+     - 50 fF
+     - the analog front end is at the far side of the die
+   * - ring
+     - 20 ns of 50
+     - sg13g2_buf_4
+     - 30 fF
+     - the neighboring ring nodes are other blocks of the die
+   * - scan
+     - 2 ns (func), 10 ns (shift)
+     - sg13g2_buf_4
+     - 10 fF
+     - the chip's scan routing
+
+Every port is registered at the block's edge with two exceptions. An AXI4
+stream master cannot register ``tready``, since it would then send a beat
+twice, so ``rx_axis_tready`` loads the output registers through one gate and
+has 4 ns of slack behind its 4.2 ns budget. The ring node reads bit 7 of the
+command byte from ``ring_in_data`` to decide in time whether a packet is
+forwarded, with 30 ns left after the 20 ns budget.
+
+Floorplan
+---------
+
+The core area is the cell area of the scan-inserted netlist plus the macro
+area, divided by the starting utilization of 46%, as a rectangle twice as wide
+as high with the long edge north. The floorplan script derives it from the
+netlist. For the first synthesis (1.097 mm2 of cells with scan flip-flops and
+1.182 mm2 of macros) that is 3,152.64 by 1,576.26 um. The die adds a 10 um
+margin for the pins. The block has no power ring, since the chip's grid
+reaches its TopMetal1 straps from above.
+
+Every SRAM blocks Metal1 to Metal4 and has its pins on one long edge, the
+bottom one in the macro's own orientation. The macros are therefore placed
+mirrored about the x axis (MX), so that every pin edge faces north into a
+channel, and no signal needs to cross a macro north to south.
+
+- West column: ``u_nbr_bank0`` to ``u_nbr_bank4`` stacked from the south-west
+  corner with 45 um channels between them that open east, so the 160-bit
+  record read stays on the west side next to the hop engine.
+- South row, west of centre: ``u_plan_list`` above ``u_plan_mask``, next to
+  the hop engine's plan-read stage.
+- South row, east of centre: ``u_tx_buf``, under the modulator.
+- East column: ``u_rx_buf0`` to ``u_rx_buf3`` stacked from the south-east corner,
+  with channels that open west to the slices' frame writers and to
+  ``rx_stream``.
+- Centre: the slices under the converter pins, the allocator and slot timer
+  between the hop engine and the slices.
+
+Each macro has a 10 um placement halo. The sample bus stays in the north
+centre, the neighbor read on the west and the buffer traffic on the east.
+
+Power
+-----
+
+The grid has Metal1 rails on every row, Metal5 straps running east and west,
+and TopMetal1 straps running north and south, which carry the block's supply
+pins. TopMetal2 is left to the chip. Over the macros a macro grid of Metal5
+straps crosses the SRAMs' VDD!, VDDARRAY! and VSS! pins on Metal4. The core
+Metal5 straps are 2 um wide at a 75.6 um pitch, about 3% of the layer, and the
+macro grid's at 30.24 um, which still leaves 90% of the Metal5 tracks over a
+macro free for the signals that cross it east and west. The TopMetal1 straps
+are 2.2 um wide at a 75.6 um pitch.
+
+The static IR drop limit is 2% per rail. The chip's TopMetal2 will cross the
+block's TopMetal1 straps, and those crossings are the feed points of the
+drop analysis.
+
+Clocks and scan
+---------------
+
+``clk_bb`` has one tree. Integrated clock gates (sg13g2_slgcp_1, with its test
+enable on ``scan_en``) gate each slice, the hop pipeline, the modulator and
+``rx_stream``. ``clk_ring`` has a small tree of its own. The SRAM clock pins
+may be clocked early, since their read paths are the longest in the design.
+
+Scan is full: every flip-flop but the first stage of each synchronizer is a
+scan flip-flop. Chains never mix the clocks: chains 0 to 6 are on ``clk_bb`` and
+chain 7 on ``clk_ring``. With 9,575 scan flip-flops on ``clk_bb`` the seven chains are
+1,367 or 1,368 long, which at 25 MHz shift in 55 us. The ``clk_ring`` chain
+holds 146.
+
+Allowances for the later changes
+--------------------------------
+
+Both planned changes touch separate modules, ``slice_allocator`` and
+``cca_decision``, whose names stay stable. The allocator loop must keep 15% of
+the period (1.25 ns) as setup slack at the slow corner after routing, and both
+units keep free placement room around them. The carrier-sense select is bit
+16 of ``CCA_CTRL``, a reserved bit that reads 0 in a register whose write
+decode exists.
