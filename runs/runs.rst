@@ -1,0 +1,29 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Figures are at the slow
+corner (1.08 V, 125 C) unless the row says otherwise. WNS and TNS are setup
+slack of ``clk_bb`` in mode ``func``; before the clock tree they use ideal
+clocks and estimated wires, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area
+   * - first placement (first_placement.rst)
+     - 2ff2d04
+     - detailed placement
+     - +0.77
+     - 0
+     - not run
+     - not run
+     - not run
+     - core 3,152.64 x 1,576.26 um, 47.4% placed
