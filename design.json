@@ -84,7 +84,8 @@
    "+test=reset_bb",
    "+test=reset_ring",
    "+test=reset_both",
-   "+test=alloc"
+   "+test=alloc",
+   "+test=testmode"
   ]
  },
  "spec": "doc/interface.rst",

@@ -391,7 +391,7 @@ Receiver
      - ``ENERGY_CFG``
      - 3:0 ``window``
      - RW
-     - energy average over 2^window decimated samples, 2 to 12
+     - energy average over 2^window decimated samples, 2 to 12; a change takes effect at a slice's next retune or next block of the average
    * - 0x0113
      - ``CCA_CTRL``
      - 15:0 ``threshold``

@@ -10,6 +10,7 @@ module demod_energy (
   output logic        energy_valid
 );
 
+  logic [3:0]  window_clamped;
   logic [3:0]  shift;
   logic [11:0] count;
   logic [11:0] count_last;
@@ -22,14 +23,25 @@ module demod_energy (
   // Hold the window inside 2 to 12
   always_comb begin
     if (window < 4'd2) begin
-      shift = 4'd2;
+      window_clamped = 4'd2;
     end else if (window > 4'd12) begin
-      shift = 4'd12;
+      window_clamped = 4'd12;
     end else begin
-      shift = window;
+      window_clamped = window;
     end
-    count_last = 12'((13'd1 << shift) - 13'd1);
   end
+
+  // Take a new window only between blocks, since a change inside one would
+  // let the count run past its end and scale a sum of the wrong length
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift <= 4'd2;
+    end else if (restart || finish) begin
+      shift <= window_clamped;
+    end
+  end
+
+  assign count_last = 12'((13'd1 << shift) - 13'd1);
 
   // Power is (I^2 + Q^2) / 2^13 of the filter output, so a full-scale carrier on the channel reads
   // about 32900 and an empty input 0

@@ -152,6 +152,8 @@ module wisun_bb_tb;
   int         tx_preamble_bytes;
   int         settle_us;
   int         cca_window_us;
+  int         tx_deviation;
+  int         energy_windows[2] = '{2, 8};
 
   function automatic hop_t hop_channel(int p, bit [31:0] hash);
     hop_t h;
@@ -603,7 +605,9 @@ module wisun_bb_tb;
     bit           bits[$];
     int           pos;
     int           sub;
-    real          phase;
+    bit [31:0]    phase;
+    bit [31:0]    step_one;
+    bit [31:0]    step_zero;
     bit [1:0]     plan;
     bit [7:0]     number;
     bit [15:0]    phr;
@@ -620,10 +624,24 @@ module wisun_bb_tb;
     bit [39:0]    rx_time;
   endclass
 
-  rf_frame rf_active[$];
-  rf_frame rf_log[$];
-  int      adc_count;
+  rf_frame   rf_active[$];
+  rf_frame   rf_log[$];
+  int        adc_count;
+  real       cos_table[4096];
+  bit [31:0] adc_noise;
+  bit        adc_noise_on;
 
+  function automatic void build_cos_table();
+    foreach (cos_table[k]) cos_table[k] = $cos(2.0 * 3.14159265358979 * real'(k) / 4096.0);
+  endfunction
+
+  // Phase step per converter sample of a carrier, 2^32 = a full turn
+  function automatic bit [31:0] phase_step(real hz);
+    return 32'(longint'($floor(hz / 30.0e6 * 4294967296.0 + 0.5)));
+  endfunction
+
+  // Samples come from a cosine table on a 32-bit phase. While a signal is on the air the inputs
+  // carry noise between samples, which the block must ignore while adc_valid is low.
   always @(posedge clk_bb) begin
     real si, sq;
     int  vi, vq;
@@ -634,11 +652,9 @@ module wisun_bb_tb;
       foreach (rf_active[k]) begin
         rf_frame f;
         f = rf_active[k];
-        f.phase += 2.0 * 3.14159265358979 * (f.freq_hz + (f.bits[f.pos] ? f.dev_hz : -f.dev_hz)) / 30.0e6;
-        if (f.phase > 3.14159265358979) f.phase -= 2.0 * 3.14159265358979;
-        if (f.phase < -3.14159265358979) f.phase += 2.0 * 3.14159265358979;
-        si += f.amp * $cos(f.phase);
-        sq += f.amp * $sin(f.phase);
+        f.phase += f.bits[f.pos] ? f.step_one : f.step_zero;
+        si += f.amp * cos_table[f.phase[31:20]];
+        sq += f.amp * cos_table[12'(f.phase[31:20] - 12'd1024)];
         f.sub++;
         if (f.sub == f.spb) begin
           f.sub = 0;
@@ -661,6 +677,13 @@ module wisun_bb_tb;
       adc_q <= 12'(vq);
       adc_valid <= 1'b1;
     end else begin
+      if (adc_noise_on && rf_active.size() != 0) begin
+        adc_noise = adc_noise ^ (adc_noise << 13);
+        adc_noise = adc_noise ^ (adc_noise >> 17);
+        adc_noise = adc_noise ^ (adc_noise << 5);
+        adc_i <= adc_noise[11:0];
+        adc_q <= adc_noise[27:16];
+      end
       adc_valid <= 1'b0;
     end
   end
@@ -679,6 +702,8 @@ module wisun_bb_tb;
     f.number = number;
     f.freq_hz = nco_hz(plans[plan], number);
     f.dev_hz = real'(rate_kbps(rate)) * 250.0;
+    f.step_one = phase_step(f.freq_hz + f.dev_hz);
+    f.step_zero = phase_step(f.freq_hz - f.dev_hz);
     f.amp = amp;
     f.spb = samples_per_bit(rate);
     f.psdu = psdu;
@@ -704,6 +729,8 @@ module wisun_bb_tb;
     f.number = number;
     f.freq_hz = nco_hz(plans[plan], number);
     f.dev_hz = 75.0e3;
+    f.step_one = phase_step(f.freq_hz + f.dev_hz);
+    f.step_zero = phase_step(f.freq_hz - f.dev_hz);
     f.amp = amp;
     f.spb = samples_per_bit(4);
     for (int i = 0; i < nbits; i++) f.bits.push_back(1'($urandom_range(1)));
@@ -723,9 +750,22 @@ module wisun_bb_tb;
     for (int i = 0; i < n; i++) psdu.push_back(8'($urandom));
   endfunction
 
+  // Put the SFD's bit pattern into the PSDU at byte at, which the framer must take as data
+  function automatic void embed_sfd(ref byte unsigned psdu[$], input int at);
+    bit [7:0] first;
+    bit [7:0] second;
+    for (int j = 0; j < 8; j++) begin
+      first[j] = sfd_value[15 - j];
+      second[j] = sfd_value[7 - j];
+    end
+    psdu[at] = first;
+    psdu[at + 1] = second;
+  endfunction
+
   // Transmitted frames from the converter output
   class dac_capture;
     real    fm[$];
+    real    magnitude[$];
     longint first_cycle;
     longint last_cycle;
   endclass
@@ -751,6 +791,7 @@ module wisun_bb_tb;
           fail($sformatf("dac_valid after %0d cycles, not 4", bb_cycle - dac_prev_cycle));
         dac_cur.fm.push_back($atan2(cq * dac_prev_i - ci * dac_prev_q, ci * dac_prev_i + cq * dac_prev_q));
       end
+      dac_cur.magnitude.push_back($sqrt(ci * ci + cq * cq));
       dac_prev_i = ci;
       dac_prev_q = cq;
       dac_prev_cycle = bb_cycle;
@@ -798,12 +839,45 @@ module wisun_bb_tb;
     end
   endfunction
 
+  function automatic real absolute(real x);
+    return x < 0.0 ? -x : x;
+  endfunction
+
+  // Constant envelope, and a phase step of exactly the deviation per sample when the Gaussian
+  // filter is off (at most the deviation when it is on)
+  function automatic void check_dac_samples(dac_capture c, bit gfsk);
+    real mean;
+    real step;
+    real worst_magnitude;
+    real worst_step;
+    mean = 0.0;
+    foreach (c.magnitude[k]) mean += c.magnitude[k];
+    mean /= real'(c.magnitude.size());
+    step = 2.0 * 3.14159265358979 * real'(tx_deviation) / 65536.0;
+    worst_magnitude = 0.0;
+    foreach (c.magnitude[k])
+      if (absolute(c.magnitude[k] - mean) > worst_magnitude) worst_magnitude = absolute(c.magnitude[k] - mean);
+    if (worst_magnitude > 0.01 * mean)
+      fail($sformatf("converter sample magnitude strays %0.1f from its mean of %0.1f", worst_magnitude, mean));
+    worst_step = 0.0;
+    foreach (c.fm[k]) begin
+      real error;
+      error = gfsk ? absolute(c.fm[k]) - step : absolute(absolute(c.fm[k]) - step);
+      if (error > worst_step) worst_step = error;
+    end
+    // Allow the phase quantization of a 1024-point sine table, half a point on each of two samples
+    if (worst_step > 2.0 * 3.14159265358979 / 1024.0 + 0.0005)
+      fail($sformatf("converter phase step off the deviation of %0.5f rad by %0.5f rad (gfsk %0d)",
+                     step, worst_step, gfsk));
+  endfunction
+
   // Check a captured frame against what was sent on tx_axis
-  function automatic void check_dac_frame(dac_capture c, int rate, bit fcs32, byte unsigned psdu[$]);
+  function automatic void check_dac_frame(dac_capture c, int rate, bit gfsk, bit fcs32, byte unsigned psdu[$]);
     bit        bits[$];
     int        sfd_at;
     bit [15:0] phr;
     int        length;
+    check_dac_samples(c, gfsk);
     fm_slice(c, samples_per_bit(rate), bits);
     sfd_at = -1;
     for (int i = 4; i + 16 <= bits.size(); i++) begin
@@ -1208,7 +1282,7 @@ module wisun_bb_tb;
     if (code == TX_SENT) begin
       if (dac_frames.size() != 1)
         fail($sformatf("%0d frames on the converter output for one sent frame", dac_frames.size()));
-      else check_dac_frame(dac_frames[0], r.rate, r.fcs32, psdu);
+      else check_dac_frame(dac_frames[0], r.rate, r.gfsk, r.fcs32, psdu);
     end else if (dac_frames.size() != 0 || dac_cur != null) begin
       fail($sformatf("converter output for a request that ended with code %0d", code));
     end
@@ -1351,6 +1425,7 @@ module wisun_bb_tb;
     tx_preamble_bytes = 4;
     settle_us = 4;
     cca_window_us = 8;
+    tx_deviation = 164;
   endfunction
 
   task automatic write_config();
@@ -1368,7 +1443,7 @@ module wisun_bb_tb;
                {A_RX_MODE, 16'd100, 8'd16, 5'd0, 3'(rx_rate)},
                {A_SFD, 16'd0, sfd_value},
                {A_ENERGY_CFG, 32'd4},
-               {A_TX_MODE, 16'd164, 8'd0, 8'(tx_preamble_bytes)}};
+               {A_TX_MODE, 16'(tx_deviation), 8'd0, 8'(tx_preamble_bytes)}};
     for (int p = 0; p < 4; p++) plan_writes(p, writes);
     reg_write_all(writes);
     write_plan_memories(2);
@@ -1380,7 +1455,7 @@ module wisun_bb_tb;
     reg_expect(A_UC_SCHED, 32'hFFFF_FFFF, {22'd0, 2'(uc_plan), 8'd255}, "UC_SCHED");
     reg_expect(A_BC_DWELL, 32'hFFFF_FFFF, {own_bsi, 6'd0, 2'(bc_plan), 8'd100}, "BC_DWELL");
     reg_expect(A_RX_MODE, 32'hFFFF_FFFF, {16'd100, 8'd16, 5'd0, 3'(rx_rate)}, "RX_MODE");
-    reg_expect(A_TX_MODE, 32'hFFFF_FFFF, {16'd164, 8'd0, 8'(tx_preamble_bytes)}, "TX_MODE");
+    reg_expect(A_TX_MODE, 32'hFFFF_FFFF, {16'(tx_deviation), 8'd0, 8'(tx_preamble_bytes)}, "TX_MODE");
     reg_expect(A_CCA_CTRL, 32'hFFFF_FFFF, 32'h0000_FFFF, "CCA_CTRL");
     reg_expect(A_PLAN + 16 + 0, 32'hFFFF_FFFF, {1'b1, 6'd0, 9'd194, 7'd0, 9'd199}, "PLAN_CFG 2");
     reg_expect(A_PLAN + 16 + 2, 32'hFFFF_FFFF, recip(194), "PLAN_RECIP_ALLOWED 2");
@@ -1422,30 +1497,50 @@ module wisun_bb_tb;
     note("configured");
   endtask
 
+  // Send every hash of plan p to one channel through one list entry, with channels 3 MHz apart
+  // from -12 MHz
+  task automatic single_channel_plan(int p, bit [7:0] number, int entry);
+    set_plan_enable(p, 0);
+    wait_us(1);
+    plans[p] = '{enable: 0, count: 32, allowed: 1, list_base: entry, synth_base: plans[p].synth_base,
+                 synth_step: plans[p].synth_step, nco_base: nco_word(-12.0e6), nco_step: nco_word(3.0e6)};
+    plan_mask[p] = '0;
+    for (int c = 0; c < 32; c++) plan_mask[p][c] = 1;
+    list_mem[entry] = number;
+    write_plan_memories(p);
+    plans[p].enable = 1;
+    write_plan(p);
+  endtask
+
   // Make plan 3 send every hash to one channel and listen there on the own unicast schedule.
   // A slice without a use flag may stop, so a receive test keeps one listening.
   task automatic listen_on(bit [7:0] number);
     bit [31:0] d;
-    set_plan_enable(3, 0);
-    wait_us(1);
-    plans[3] = '{enable: 0, count: 32, allowed: 1, list_base: 500, synth_base: 16'hF000,
-                 synth_step: 16'h0107, nco_base: nco_word(-12.0e6), nco_step: nco_word(3.0e6)};
-    plan_mask[3] = '0;
-    for (int c = 0; c < 32; c++) plan_mask[3][c] = 1;
-    list_mem[500] = number;
-    write_plan_memories(3);
-    plans[3].enable = 1;
-    write_plan(3);
+    single_channel_plan(3, number, 500);
     uc_plan = 3;
     reg_write(A_UC_SCHED, {22'd0, 2'd3, 8'd1});
     reg_write(A_SCHED_CTRL, 32'd1);
     for (int i = 0; i < 2000; i++) begin
       read_slice(0, d);
-      if (d[10]) break;
+      if (d[10] && d[9:0] == {2'd3, number}) break;
     end
     if (d[9:0] != {2'd3, number} || !d[10])
       fail($sformatf("SLICE_STATE 0 is 0x%08h, expected to listen on 3/%0d", d, number));
     else note($sformatf("slice 0 listens on 3/%0d", number));
+  endtask
+
+  // Move slice 0 to another channel of plan 3 at once: the schedule restarts with a request
+  task automatic retune_listen(bit [7:0] number);
+    bit [31:0] d;
+    single_channel_plan(3, number, 500);
+    reg_write(A_SCHED_CTRL, 32'd0);
+    reg_write(A_SCHED_CTRL, 32'd1);
+    for (int i = 0; i < 50; i++) begin
+      read_slice(0, d);
+      if (d[10] && d[9:0] == {2'd3, number}) break;
+    end
+    if (d[9:0] != {2'd3, number} || !d[10])
+      fail($sformatf("SLICE_STATE 0 is 0x%08h after the schedule restart, expected to listen on 3/%0d", d, number));
   endtask
 
   // Learn the energy scale from a received frame and set the CCA threshold to a quarter of it
@@ -1889,20 +1984,158 @@ module wisun_bb_tb;
   // ------------------------------------------------------------------
   // Run: rxlong
 
+  task automatic wait_uses(int k, bit [2:0] uses, string what);
+    bit [31:0] d;
+    for (int i = 0; i < 1500; i++) begin
+      read_slice(k, d);
+      if (d[12:10] == uses) break;
+    end
+    if (d[12:10] != uses) fail($sformatf("%s: SLICE_STATE %0d keeps uses %03b", what, k, d[12:10]));
+  endtask
+
+  task automatic expect_receiving(int k, bit [9:0] channel, string what);
+    bit [31:0] d;
+    read_slice(k, d);
+    if (d[9:0] != channel || d[12:10] != 3'b000 || !d[13])
+      fail($sformatf("%s: SLICE_STATE %0d is 0x%08h, expected a frame in progress on %s without flags",
+                     what, k, d, chan_str(channel[9:8], channel[7:0])));
+  endtask
+
+  // Frames at one rate and amplitude give the same energy on every slice and every window
+  task automatic expect_energy(rf_frame f, int slice, bit [15:0] reference, string what);
+    if (f.received == 0) return;
+    if (f.slice != slice)
+      fail($sformatf("%s: frame on %s reported by slice %0d, expected %0d", what, chan_str(f.plan, f.number),
+                     f.slice, slice));
+    if (real'(f.energy) > 1.04 * real'(reference) || real'(f.energy) < 0.96 * real'(reference))
+      fail($sformatf("%s: energy %0d, expected %0d within 4%%", what, f.energy, reference));
+  endtask
+
+  task automatic frame_pair(bit [1:0] plan, bit [7:0] number, int slice, int first_bytes, bit [15:0] reference,
+                            string what);
+    byte unsigned psdu[$];
+    rf_frame      f;
+    for (int j = 0; j < 2; j++) begin
+      random_psdu(psdu, first_bytes - 7 * j);
+      embed_sfd(psdu, 3 + 2 * j);
+      f = rf_send(plan, number, 4, 32 + 5 * j, psdu, 1);
+      wait_frame(f);
+      expect_energy(f, slice, reference, $sformatf("%s, frame %0d", what, j));
+    end
+  endtask
+
+  // While slice 0 receives the long frame, slice 1 listens on the broadcast schedule, the unicast
+  // listen moves to slice 2 and a CCA takes slice 3. Each of them then receives frames of its own.
+  task automatic slices_beside_frame(bit [15:0] reference);
+    byte unsigned psdu[$];
+    int           code;
+
+    bc_plan = 1;
+    reg_write(A_BC_DWELL, {own_bsi, 6'd0, 2'd1, 8'd255});
+    reg_write(A_SCHED_CTRL, 32'd3);
+    wait_uses(1, 3'b010, "broadcast listen");
+    expect_slice(1, {2'd1, 8'd3}, 3'b010, "broadcast listen beside a receiving slice");
+
+    // Slices 0 and 1 are not free after the unicast clear, so the new channel goes to slice 2
+    uc_plan = 2;
+    reg_write(A_UC_SCHED, {22'd0, 2'd2, 8'd1});
+    wait_uses(2, 3'b001, "unicast move");
+    expect_receiving(0, {2'd3, 8'd5}, "slice 0 after the unicast move");
+    expect_slice(1, {2'd1, 8'd3}, 3'b010, "broadcast listen after the unicast move");
+    expect_slice(2, {2'd2, 8'd7}, 3'b001, "unicast listen moved");
+    expect_slice(3, {2'd0, 8'd0}, 3'b000, "slice 3 after the unicast move");
+    note("slice 0 receiving, 1 on the broadcast and 2 on the unicast schedule");
+
+    fork
+      frame_pair(1, 8'd3, 1, 24, reference, "broadcast slice");
+      begin
+        wait_us(37);
+        frame_pair(2, 8'd7, 2, 21, reference, "unicast slice");
+      end
+    join
+
+    // A long SETTLE holds the CCA on slice 3 while five frames arrive on its channel
+    settle_us = 3500;
+    reg_write(A_SETTLE, 32'(settle_us));
+    fork
+      begin
+        random_psdu(psdu, 3);
+        transmit(tx_explicit(0, 8'd1, 0), psdu, TX_SENT, code);
+      end
+      begin
+        longint anchor;
+        rf_frame f;
+        wait_us(40);
+        expect_slice(3, {2'd0, 8'd1}, 3'b100, "CCA beside three taken slices");
+        // Start each frame two decimated samples further into the bit than the last
+        anchor = bb_cycle;
+        for (int j = 0; j < 5; j++) begin
+          while ((bb_cycle - anchor) % 400 != 80 * j) @(posedge clk_bb);
+          random_psdu(psdu, 2 + j);
+          embed_sfd(psdu, j);
+          f = rf_send(0, 8'd1, 4, 32, psdu, 1);
+          wait_frame(f);
+          expect_energy(f, 3, reference, $sformatf("CCA slice, frame %0d", j));
+        end
+      end
+    join
+    settle_us = 4;
+    reg_write(A_SETTLE, 32'(settle_us));
+
+    // Back to the first channel, which the receiving slice 0 keeps
+    uc_plan = 3;
+    reg_write(A_UC_SCHED, {22'd0, 2'd3, 8'd1});
+    reg_write(A_SCHED_CTRL, 32'd1);
+    wait_uses(0, 3'b001, "unicast back on slice 0");
+    expect_slice(0, {2'd3, 8'd5}, 3'b001, "unicast back on the receiving slice");
+  endtask
+
   task automatic run_rxlong();
     byte unsigned psdu[$];
     rf_frame      f;
     rf_frame      g;
     bit [31:0]    d;
     int           drops;
+    bit [15:0]    reference;
 
+    // Input noise between samples costs simulation time over the long frame, and the other runs
+    // check it
+    adc_noise_on = 0;
     bring_up();
     listen_on(5);
+    single_channel_plan(1, 8'd3, 501);
+    single_channel_plan(2, 8'd7, 502);
+
+    // Energy reference on slice 0
+    random_psdu(psdu, 5);
+    f = rf_send(3, 5, 4, 32, psdu, 1);
+    wait_frame(f);
+    reference = f.energy;
 
     random_psdu(psdu, 2047);
+    embed_sfd(psdu, 1000);
     f = rf_send(3, 5, 4, 32, psdu, 1);
     note("2047-byte frame started");
+    while (f.pos < f.sfd_end_bit + 24) @(posedge clk_bb);
+    slices_beside_frame(reference);
     wait_frame(f, 200);
+    expect_energy(f, 0, reference, "2047-byte frame");
+
+    // The energy is an average, so the window length leaves it unchanged. The preamble covers
+    // two windows before the SFD ends. Slice 0 is retuned after each change, because a window
+    // written in mid-block has no defined effect on the block in progress.
+    foreach (energy_windows[k]) begin
+      reg_write(A_ENERGY_CFG, 32'(energy_windows[k]));
+      retune_listen(7);
+      retune_listen(5);
+      random_psdu(psdu, 2);
+      f = rf_send(3, 5, 4, 40 + (2 << energy_windows[k]) / 10, psdu, 1);
+      wait_frame(f);
+      expect_energy(f, 0, reference, $sformatf("energy window %0d", energy_windows[k]));
+    end
+    reg_write(A_ENERGY_CFG, 32'd4);
+    retune_listen(7);
+    retune_listen(5);
 
     // Length 0 is dropped and counted
     read_slice(0, d);
@@ -2196,6 +2429,45 @@ module wisun_bb_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run: testmode
+
+  // With test_mode high the synchronizers are bypassed and a reset acts on the pin at once
+  task automatic run_testmode();
+    bit [31:0] d;
+
+    test_mode = 1'b1;
+    bring_up();
+
+    // Enable both schedules in one write, so that their listen requests meet
+    single_channel_plan(3, 8'd5, 500);
+    single_channel_plan(1, 8'd3, 501);
+    uc_plan = 3;
+    bc_plan = 1;
+    reg_write(A_UC_SCHED, {22'd0, 2'd3, 8'd255});
+    reg_write(A_BC_DWELL, {own_bsi, 6'd0, 2'd1, 8'd255});
+    reg_write(A_SCHED_CTRL, 32'd3);
+    wait_uses(1, 3'b010, "broadcast listen requested with the unicast one");
+    expect_slice(0, {2'd3, 8'd5}, 3'b001, "unicast listen, served first");
+    expect_slice(1, {2'd1, 8'd3}, 3'b010, "broadcast listen, served second");
+    expect_slice(2, {2'd0, 8'd0}, 3'b000, "slice 2 beside the two listens");
+
+    fork
+      pulse_reset(1, 0, 40);
+      begin
+        wait_ring(2);
+        reg_expect(A_RING_STATUS, 32'h0000_0002, 32'h0000_0002, "RING_STATUS.bb_in_reset in test mode");
+        reg_read(A_STATUS, d, ST_BB_RESET);
+        note("baseband reset seen on the ring side in test mode");
+      end
+    join
+    reg_expect(A_RING_STATUS, 32'h0000_0002, 32'h0000_0000, "RING_STATUS.bb_in_reset after the release");
+    check_after_bb_reset(1);
+    check_time();
+    for (int k = 0; k < 4; k++) expect_slice(k, {2'd0, 8'd0}, 3'b000, "slice after the reset");
+    check_frames_received();
+  endtask
+
+  // ------------------------------------------------------------------
   // Run: alloc
 
   task automatic find_slice(input bit [9:0] channel, input bit [2:0] uses, output int k);
@@ -2440,6 +2712,9 @@ module wisun_bb_tb;
     ring_packets = 0;
     ring_latency_max = 0;
     adc_count = 0;
+    adc_noise = 32'h2545_F491;
+    adc_noise_on = 1;
+    build_cos_table();
     rx_random = 0;
     rx_ready_pct = 50;
     rx_hold = 0;
@@ -2504,6 +2779,7 @@ module wisun_bb_tb;
       "reset_ring": run_reset(0, 1);
       "reset_both": run_reset(1, 1);
       "alloc":      run_alloc();
+      "testmode":   run_testmode();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
