@@ -13,7 +13,7 @@ include tools/tools.mk
 
 .SECONDEXPANSION:
 include tests/unit/units.mk
--include flow/backend.mk
+include flow/backend.mk
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk $(SDC_FILES)
 
