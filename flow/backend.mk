@@ -21,7 +21,7 @@ $(B)/final.inputs: $(B)/route_detail.odb flow/finish.tcl $$(BACKEND_COMMON) FORC
 
 STAGE_SCRIPT_final := finish
 
-$(B)/final.def $(B)/final.v: $(B)/final.odb
+$(B)/final.def $(B)/final.v: $(B)/final.odb ;
 
 # Merge the cells' and macros' layouts into the routed design
 GDS_FILES = $(PLATFORM)/gds/sg13g2_stdcell.gds \

@@ -27,3 +27,12 @@ clocks and estimated wires, so they are estimates.
      - not run
      - not run
      - core 3,152.64 x 1,576.26 um, 47.4% placed
+   * - first route and full sign-off (first_route.rst)
+     - 2ff2d04 placement, RTL of 05808f5
+     - GDS, full sign-off (SIGNOFF FAIL)
+     - +0.849 sign-off
+     - 0
+     - +0.040 (fast corner)
+     - 0
+     - 0 (deck), 0 (router)
+     - 48.3% utilization, 1,215,906 um2 of cells

@@ -13,35 +13,48 @@ own clock. The block is flat, with twelve SRAM macros.
 
 ## Targets and results
 
-Figures come from commit 2ff2d04 (first placement, `runs/first_placement.rst`)
-unless the row names another run. The design is **not signed off**: no run of
-the full sign-off has been made yet.
+The design is **not signed off**. The one full sign-off run (`runs/first_route.rst`)
+ended SIGNOFF FAIL on a layout built from the RTL of commit 05808f5 and the
+placement of commit 2ff2d04; its figures are below. The bench figures come from
+the sign-off bench check in a clean clone at commit 5429313.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_bb setup, slow corner, OCV | 8.333 ns, WNS >= 0 | +0.77 ns placed, ideal clocks | first placement |
-| clk_bb hold, slow and fast | >= 0 | not run | |
-| clk_ring | 50 ns | met (25 ns of slack, placed) | first placement |
-| transmit request to synth_load | <= 26 cycles | 22 cycles | bench `+test=workload` |
-| sweep of 512 neighbors | <= 511 cycles | 511 cycles | bench `+test=workload` |
-| allocator commit | 1 cycle | 1 cycle | bench `+test=workload` |
-| cells | about 32,000 (bar 64,000) | 61,224 | first placement |
-| outline | 2:1, 46% start | 3,152.64 x 1,576.26 um core, 47.4% placed | first placement |
-| static IR drop | <= 2% per rail | not run | |
-| DRC, LVS | clean | not run | |
+| clk_bb setup, slow corner, 5% OCV | >= 0 at 8.333 ns | +0.849 ns | full sign-off |
+| hold, slow and fast corners | >= 0 | +0.175 ns slow, +0.040 ns fast | full sign-off |
+| shift mode (25 MHz) | >= 0 | +16.87 ns setup, +0.040 ns hold | full sign-off |
+| clk_ring | 50 ns | met in func and shift | full sign-off |
+| transmit request to synth_load | <= 26 cycles | 22 cycles | sign-off bench |
+| sweep of 512 neighbors | <= 511 cycles | 511 cycles | sign-off bench |
+| allocator commit | 1 cycle | 1 cycle | sign-off bench |
+| cells | about 32,000 (bar 64,000) | 61,212 after synthesis | full sign-off |
+| outline | 2:1, long edge north, 46% start | 3,152.64 x 1,576.26 um core, 48.3% after routing | full sign-off |
+| static IR drop | <= 2% per rail | 0.06%, fed over every TopMetal1 strap (not the chip's real feed points) | full sign-off |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no TopMetal1 or TopMetal2 signal wire | full sign-off |
+| DRC, LVS | clean, no waiver | 0 violations, LVS pass | full sign-off |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 42 tie-net pins over 1 ns, 28 ports without a buffer (fixed in the flow, not yet signed off) | full sign-off |
+| mutants | 26 of 30, 14 of 20 | 21 of 30, 14 of 20 (replay of the first draw) | bench replay |
+| coverage | 90% of lines and branches | 97.4% lines, 96.4% branches | sign-off coverage at 087bd0d |
+
+Every open item stands in `signoff/pending` with its figure.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the
 review table (`doc/design_review.rst`), reference models, the whole RTL with
 unit testbenches, the top-level testbench, constraints for the `func` and
-`shift` modes, and the flow from synthesis through detailed placement with
-scan insertion, checks of the placed design and equivalence of the placed
-netlist with the RTL.
+`shift` modes, and the flow from synthesis to GDS: scan insertion, checks
+of the placed design, equivalence of the placed netlist with the RTL, clock
+tree, routing with no overflow and no violation, fill and the GDS merge
+(`make gds`, then `make signoff` for the full sign-off run).
 
-Open: clock tree, routing, GDS, the full sign-off run, coverage, and the RTL
-freeze. The cell count is twice the plan's estimate (see `doc/plan.rst`,
-Size).
+Open: a full sign-off run on the current layout (the only one used a netlist
+from before the ring node's reset change), gate-level simulation of the long
+receive run within the tool's time limit, the mutant score, the chip's IR feed
+points, the recorded run in `runs/signoff.csv`, the project's own sign-off
+scripts (scan shift simulation, four-state reset simulation, port skew, clock
+slew, TopMetal2 rule), the RTL freeze and both ECOs. The cell count is twice the
+plan's estimate (see `doc/plan.rst`, Size).
 
 ## Building and testing
 
