@@ -36,3 +36,12 @@ clocks and estimated wires, so they are estimates.
      - 0
      - 0 (deck), 0 (router)
      - 48.3% utilization, 1,215,906 um2 of cells
+   * - timing after the tie and port fix (retime_after_tie_fix.rst)
+     - 0ea7b4d
+     - GDS, sign-off slack, electrical and clocks
+     - +0.876 sign-off
+     - 0
+     - +0.038 (fast corner)
+     - 0
+     - not run
+     - 1,215,906 um2 of cells in the full run; not measured here

@@ -15,13 +15,15 @@ own clock. The block is flat, with twelve SRAM macros.
 
 The design is **not signed off**. The one full sign-off run (`runs/first_route.rst`)
 ended SIGNOFF FAIL on a layout built from the RTL of commit 05808f5 and the
-placement of commit 2ff2d04; its figures are below. The bench figures come from
-the sign-off bench check in a clean clone at commit 5429313.
+placement of commit 2ff2d04. The layout of commit 0ea7b4d was then timed again
+with the sign-off command's slack, electrical and clocks checks, which pass.
+The bench figures come from the sign-off bench check in a clean clone at
+commit 5429313.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_bb setup, slow corner, 5% OCV | >= 0 at 8.333 ns | +0.849 ns | full sign-off |
-| hold, slow and fast corners | >= 0 | +0.175 ns slow, +0.040 ns fast | full sign-off |
+| clk_bb setup, slow corner, 5% OCV | >= 0 at 8.333 ns | +0.876 ns (+0.849 ns in the full run) | sign-off slack at 0ea7b4d |
+| hold, slow and fast corners | >= 0 | +0.038 ns worst, fast corner (+0.040 ns in the full run) | sign-off slack at 0ea7b4d |
 | shift mode (25 MHz) | >= 0 | +16.87 ns setup, +0.040 ns hold | full sign-off |
 | clk_ring | 50 ns | met in func and shift | full sign-off |
 | transmit request to synth_load | <= 26 cycles | 22 cycles | sign-off bench |
@@ -32,7 +34,7 @@ the sign-off bench check in a clean clone at commit 5429313.
 | static IR drop | <= 2% per rail | 0.06%, fed over every TopMetal1 strap (not the chip's real feed points) | full sign-off |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no TopMetal1 or TopMetal2 signal wire | full sign-off |
 | DRC, LVS | clean, no waiver | 0 violations, LVS pass | full sign-off |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | 42 tie-net pins over 1 ns, 28 ports without a buffer (fixed in the flow, not yet signed off) | full sign-off |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | pass (the full run had 42 tie-net pins over 1 ns and 28 unbuffered ports, since fixed in the clock-tree stage) | sign-off slack, electrical and clocks at 0ea7b4d |
 | mutants | 26 of 30, 14 of 20 | 21 of 30, 14 of 20 (replay of the first draw) | bench replay |
 | coverage | 90% of lines and branches | 97.4% lines, 96.4% branches | sign-off coverage at 087bd0d |
 
