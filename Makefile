@@ -184,4 +184,4 @@ signoff-early: $(B)/scan_stitch.odb
 	signoff run signoff/$(DESIGN).toml --early $(B)/scan_stitch.def --out $(BUILD)/signoff-early -j $(SIGNOFF_JOBS)
 
 # Everything that runs at each landing
-ci: model generated unit signoff-function ci-flow check-stage signoff-early
+ci: model generated unit bench signoff-function ci-flow check-stage signoff-early

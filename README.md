@@ -65,8 +65,9 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference models' self-tests, checks the generated files against
-their generators, runs the unit testbenches, runs the sign-off command on the
-sources (`lock`, `design`, `bench`), takes the design through synthesis,
+their generators, runs the unit testbenches and the top-level bench in the
+simulator, runs the sign-off command on the sources (`lock`, `design`,
+`bench`, `mutants`), takes the design through synthesis,
 floorplan, power grid, scan insertion and global placement, checks the
 placed design in both modes and against the floorplan targets (and sees both
 checks fail on a bad input), proves the placed netlist equal to the RTL, and
