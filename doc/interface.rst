@@ -232,7 +232,7 @@ Ring node
      - ``RING_STATUS``
      - 0 ``bb_reset_seen``
      - W1C
-     - set by every ``clk_bb`` reset, cleared by writing 1
+     - set by every ``clk_bb`` reset and by a ``clk_ring`` reset (a ``clk_bb`` reset during it cannot be seen), cleared by writing 1
    * -
      -
      - 1 ``bb_in_reset``
@@ -396,7 +396,7 @@ Receiver
      - ``CCA_CTRL``
      - 15:0 ``threshold``
      - RW
-     - energy above which the channel is busy
+     - energy above which the channel is busy (energy is the mean of (I^2 + Q^2) / 2^13 of the slice's filter output: a full-scale carrier on the channel reads about 32,900, no signal 0)
    * -
      -
      - 16 reserved
@@ -777,8 +777,8 @@ holds the frame and asks the hop engine for the channel. It loads the
 synthesizer, and unless ``no_cca`` is set it has a slice tuned to the channel
 as CCA. After ``SETTLE`` and then ``CCA_WINDOW`` us it takes the slice's energy:
 above ``CCA_CTRL.threshold`` the channel is busy and the frame is discarded.
-Otherwise the modulator sends ``TX_MODE.preamble_bytes`` of 0x55, the SFD, the
-PHR (FCS type in bit 12, length in bits 10 to 0) and the PSDU, at 4 cycles a
+Otherwise the modulator sends ``TX_MODE.preamble_bytes`` of 0x55, the SFD
+register's value, the PHR (FCS type in bit 12, length in bits 10 to 0) and the PSDU, at 4 cycles a
 sample on ``dac_i`` and ``dac_q``. A neighbor's unicast slot is taken at
 ``now + TX_LEAD``, so the host sets ``TX_LEAD`` to the expected time to the
 first transmitted sample.
