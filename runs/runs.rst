@@ -45,3 +45,7 @@ clocks and estimated wires, so they are estimates.
      - 0
      - not run
      - 1,215,906 um2 of cells in the full run; not measured here
+
+``runs/signoff.csv`` is written by the sign-off command with ``--record``
+(``signoff run signoff/wisun_bb.toml --only slack,electrical,clocks --record``
+at commit 747893e) and holds the figures that its ``record`` check compares.
