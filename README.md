@@ -53,7 +53,8 @@ tree, routing with no overflow and no violation, fill and the GDS merge
 Open: a full sign-off run on the current layout (the only one used a netlist
 from before the ring node's reset change), gate-level simulation of the long
 receive run within the tool's time limit, the mutant score, the chip's IR feed
-points, the recorded run in `runs/signoff.csv`, the project's own sign-off
+points, a full recorded run in `runs/signoff.csv` (it holds the timing figures of
+one partial run), the project's own sign-off
 scripts (scan shift simulation, four-state reset simulation, port skew, clock
 slew, TopMetal2 rule), the RTL freeze and both ECOs. The cell count is twice the
 plan's estimate (see `doc/plan.rst`, Size).
