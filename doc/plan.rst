@@ -301,9 +301,21 @@ macro grid's at 30.24 um, which still leaves 90% of the Metal5 tracks over a
 macro free for the signals that cross it east and west. The TopMetal1 straps
 are 2.2 um wide at a 75.6 um pitch.
 
-The static IR drop limit is 2% per rail. The chip's TopMetal2 will cross the
-block's TopMetal1 straps, and those crossings are the feed points of the
-drop analysis.
+The static IR drop limit is 2% per rail. The block is fed only where the
+chip's TopMetal2 rails cross its TopMetal1 straps, so the chip must run its
+TopMetal2 rails east and west over the block at the positions below. Each
+rail crosses all 42 straps of its net, which gives 168 feed points a net. The
+drop analysis in sign-off uses exactly these points.
+
+========  =====================================  ==================================
+Net       TopMetal1 strap centres (x, um)        TopMetal2 rail centres (y, um)
+========  =====================================  ==================================
+VDD       61.48 + 75.6 k, k = 0 to 41            170, 530, 890, 1250
+VSS       23.68 + 75.6 k, k = 0 to 41            350, 710, 1070, 1430
+========  =====================================  ==================================
+
+Coordinates are from the die's lower left corner. The block itself draws
+nothing on TopMetal2.
 
 Clocks and scan
 ---------------
