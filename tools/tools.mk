@@ -40,6 +40,12 @@ define sim_run
 $(PINNED) poppy sim -f $(1) --top $(2) --seed $(3)
 endef
 
+# Gate-level scan shift from X, with the cells' timing left out
+# $(1) file list, $(2) testbench, $(3) seed, $(4) plusarg file
+define scan_sim_run
+$(PINNED) poppy sim -f $(1) -f $(4) -nospecify --threads $(THREADS) --top $(2) --seed $(3)
+endef
+
 # Equivalence of the scan-stitched netlist with scan_en held low and scan outputs removed
 # $(1) run folder (no symbolic link), inputs in $(1)/in
 define equiv_run
