@@ -13,6 +13,8 @@ include tools/tools.mk
 
 .SECONDEXPANSION:
 include tests/unit/units.mk
+include tests/scan/scan.mk
+include tests/reset/reset.mk
 include flow/backend.mk
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk $(SDC_FILES)
