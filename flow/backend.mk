@@ -1,9 +1,10 @@
 # Back end of wisun_bb: clock tree, routing, GDS and sign-off
 
-.PHONY: cts route finish gds signoff
+.PHONY: cts route eco finish gds signoff
 
 cts: $(B)/cts.odb
 route: $(B)/route_detail.odb
+eco: $(B)/route_eco.odb
 finish: $(B)/final.odb
 gds: $(B)/final.gds
 
@@ -16,7 +17,9 @@ $(B)/route_global.inputs: $(B)/cts.odb flow/route_global.tcl $$(BACKEND_COMMON) 
 	$(stamp)
 $(B)/route_detail.inputs: $(B)/route_global.odb flow/route_detail.tcl $$(BACKEND_COMMON) FORCE | $(B)
 	$(stamp)
-$(B)/final.inputs: $(B)/route_detail.odb flow/finish.tcl $$(BACKEND_COMMON) FORCE | $(B)
+$(B)/route_eco.inputs: $(B)/route_detail.odb flow/route_eco.tcl $$(BACKEND_COMMON) FORCE | $(B)
+	$(stamp)
+$(B)/final.inputs: $(B)/route_eco.odb flow/finish.tcl $$(BACKEND_COMMON) FORCE | $(B)
 	$(stamp)
 
 STAGE_SCRIPT_final := finish

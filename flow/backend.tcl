@@ -52,6 +52,25 @@ proc open_stage_corners {name} {
   }
 }
 
+# Route in detail, and stop with the unfinished database saved if the router left violations
+proc route_detailed {stage} {
+  set drc_report $::out_dir/${stage}_drc.rpt
+  file delete -force $drc_report
+  detailed_route -bottom_routing_layer [lindex $::detail_layers 0] -top_routing_layer [lindex $::detail_layers 1] \
+    -droute_end_iter $::detail_end_iter -output_drc $drc_report -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    set violations [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+  }
+  puts "$stage: $violations violations left"
+  if {$violations > 0} {
+    save_stage ${stage}_unfinished
+    error "detailed routing did not converge: $violations violations, see $drc_report"
+  }
+}
+
 # Give the SRAMs' clock pins their own hold uncertainty
 proc set_sram_hold_margin {} {
   set pins [get_pins -quiet $::sram_clock_pins]

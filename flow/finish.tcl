@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] backend.tcl]
 
 set ::clock_tree_built 1
-open_stage_corners route_detail
+open_stage_corners route_eco
 
 # Fill the rows with plain fill cells
 # Decap cells are left out, because next to some cells they break the kit's Metal1 spacing rule M1.b.
