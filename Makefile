@@ -177,7 +177,7 @@ generated: | $(B)
 
 # Sign-off command: function checks on the sources, and the early checks on the globally placed design
 SIGNOFF_JOBS  ?= 12
-SIGNOFF_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-function:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CHECKS) --out $(BUILD)/signoff-function -j $(SIGNOFF_JOBS)
@@ -186,4 +186,4 @@ signoff-early: $(B)/scan_stitch.odb
 	signoff run signoff/$(DESIGN).toml --early $(B)/scan_stitch.def --out $(BUILD)/signoff-early -j $(SIGNOFF_JOBS)
 
 # Everything that runs at each landing
-ci: model generated unit bench signoff-function ci-flow check-stage signoff-early
+ci: model generated unit bench reset-x reset-x-bad signoff-function ci-flow check-stage signoff-early

@@ -324,12 +324,15 @@ Clocks and scan
 enable on ``scan_en``) gate each slice, the hop pipeline, the modulator and
 ``rx_stream``. ``clk_ring`` has a small tree of its own. The SRAM clock pins
 may be clocked early, since their read paths are the longest in the design.
+The constraints limit slew on every pin to 1 ns and set no separate limit on
+clock paths, so clock slew is judged by the sign-off command's electrical and
+clock checks alone.
 
 Scan is full: every flip-flop but the first stage of each synchronizer is a
 scan flip-flop. Chains never mix the clocks: chains 0 to 6 are on ``clk_bb`` and
-chain 7 on ``clk_ring``. With 9,575 scan flip-flops on ``clk_bb`` the seven chains are
-1,367 or 1,368 long, which at 25 MHz shift in 55 us. The ``clk_ring`` chain
-holds 146.
+chain 7 on ``clk_ring``. With 9,591 scan flip-flops on ``clk_bb`` the seven chains are
+1,370 or 1,371 long, which at 25 MHz shift in 55 us. The ``clk_ring`` chain
+holds 147.
 
 Allowances for the later changes
 --------------------------------
@@ -340,3 +343,34 @@ the period (1.25 ns) as setup slack at the slow corner after routing, and both
 units keep free placement room around them. The carrier-sense select is bit
 16 of ``CCA_CTRL``, a reserved bit that reads 0 in a register whose write
 decode exists.
+
+The room is measured in the box around each unit's registers, grown by 20 um,
+as the row area that no cell but fill occupies. The allocator change adds
+about 60 gates and a hold flag for each slice (about 60 x 10 um2 plus four scan
+flip-flops of 64 um2, near 900 um2), and the carrier-sense change about 40
+gates (near 400 um2). Twice that is required, 2,000 um2 around
+``slice_allocator`` and 1,000 um2 around ``cca_decision``, so that the changed
+cells can be placed next to their logic while at most 300 cells move.
+``make check-eco-room`` measures both allowances on the finished layout.
+
+Timing repair on the routed database
+------------------------------------
+
+The stage ``route_eco`` follows detailed routing. It times the routed database
+on the parasitics that detailed routing extracted. Where no setup or hold
+slack is negative it keeps the database unchanged. Otherwise it repairs setup
+and then hold with the placed cells locked, takes the wires off every net whose
+pins changed or moved, and routes those nets again on the incremental global
+routes. The margins can be raised through ``ECO_SETUP_MARGIN`` and
+``ECO_HOLD_MARGIN``.
+
+Hand-off views
+--------------
+
+``make views`` writes the views for the chip into ``build/wisun_bb/views``:
+the GDS, the routed netlist, the abstract (LEF), parasitics (SPEF), a timing
+model (Liberty) for the slow and the fast corner, and the constraints. Each
+timing model is written in a session that has only its own corner loaded,
+from ``constraints/views.sdc``, which holds the clocks, the functional case
+analysis and the crossings but no port driver, load or budget, since those
+belong to the chip. The SPEF comes from the kit's extraction rules.

@@ -52,6 +52,64 @@ runs/wisun_bb_congestion.png: $(B)/route_global.odb flow/congestion_picture.tcl 
 	  $(PINNED) openroad -threads $(THREADS) -no_splash -exit flow/congestion_picture.tcl > $(B)/congestion_picture.log 2>&1 \
 	  || { tail -20 $(B)/congestion_picture.log; exit 1; }
 
-# Full sign-off run on the finished layout
-signoff: $(B)/final.def $(B)/final.gds $(B)/synth.v
+# Checks of the finished layout that the sign-off command does not make
+.PHONY: check-final check-gds-layers check-gds-layers-bad check-eco-room check-eco-room-bad own-checks
+
+# Floorplan, pins, layers and scan chains again, and the utilization after routing
+check-final: $(B)/final.def
+	python3 scripts/check_floorplan.py $(B)/final.def
+
+# TopMetal2 and its vias stay with the chip
+GDS_EMPTY_LAYERS := TopMetal2 TopVia2
+check-gds-layers: $(B)/final.gds
+	$(PINNED) $(PYTHON_EXE) scripts/check_gds_layers.py --gds $< --top $(DESIGN) --map $(PLATFORM)/sg13g2.map \
+	  --empty $(GDS_EMPTY_LAYERS)
+
+# See the layer check fail on a copy with one TopMetal2 rectangle
+check-gds-layers-bad: $(B)/final.gds
+	$(PINNED) $(PYTHON_EXE) scripts/plant_shape.py --gds $< --top $(DESIGN) --layer 134/0 --box 100 100 110 160 \
+	  -o $(B)/bad_layers.gds
+	$(PINNED) $(PYTHON_EXE) scripts/check_gds_layers.py --gds $(B)/bad_layers.gds --top $(DESIGN) \
+	  --map $(PLATFORM)/sg13g2.map --empty $(GDS_EMPTY_LAYERS) > $(B)/bad_layers.txt; test $$? -eq 1
+	grep '^FAIL TopMetal2' $(B)/bad_layers.txt
+
+# Allocator loop slack and free room for the two ECOs
+check-eco-room: $(B)/final.odb flow/check_eco_room.tcl
+	(CHECK_STAGE=final $(call pnr_run,flow/check_eco_room.tcl,$(B)/check_eco_room.log)) > /dev/null; \
+	  grep -E '^(PASS|FAIL|check:)' $(B)/check_eco_room.log; grep -q '^check: .* 0 failed' $(B)/check_eco_room.log
+
+# See it fail with clk_bb at 5 ns and a room demand larger than the core
+check-eco-room-bad: $(B)/final.odb flow/check_eco_room.tcl tests/cases/eco_room_bad.tcl
+	(CHECK_STAGE=final CHECK_OVERRIDE=tests/cases/eco_room_bad.tcl $(call pnr_run,flow/check_eco_room.tcl,$(B)/check_eco_room_bad.log)) > /dev/null; \
+	  grep -E '^(PASS|FAIL|check:)' $(B)/check_eco_room_bad.log; grep -q '^check: .* 3 failed' $(B)/check_eco_room_bad.log
+
+own-checks: check-final check-gds-layers check-gds-layers-bad check-eco-room check-eco-room-bad \
+  scan-shift scan-shift-bad reset-x reset-x-bad
+
+# Full sign-off run on the finished layout, after the project's own checks
+signoff: own-checks views $(B)/final.def $(B)/final.gds $(B)/synth.v
 	$(PINNED) signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff-full -j $(THREADS)
+
+# Hand-off views: abstract, a timing model for each corner in a session of its own, parasitics, constraints,
+# netlist and GDS
+VIEWS := $(B)/views
+VIEW_SDC := constraints/views.sdc
+
+.PHONY: views
+views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).gds
+
+$(VIEWS)/$(DESIGN)_%.lib: $(B)/final.odb flow/handoff.tcl $(VIEW_SDC) constraints/clocks.sdc constraints/crossings.sdc
+	@mkdir -p $(VIEWS)
+	@echo "views at the $* corner"
+	VIEW_CORNER=$* VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEW_SDC) $(call pnr_run,flow/handoff.tcl,$(VIEWS)/handoff_$*.log)
+	@grep '^handoff:' $(VIEWS)/handoff_$*.log
+
+$(VIEWS)/$(DESIGN)_fast.lib: | $(VIEWS)/$(DESIGN)_slow.lib
+
+$(VIEWS)/$(DESIGN).v: $(B)/final.v
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).gds: $(B)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@

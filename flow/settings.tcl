@@ -81,3 +81,10 @@ set detail_max_displacement {50 20}
 # Checks
 # Inputs that are asynchronous, bounded by set_max_delay instead of an input delay
 set async_inputs {rst_bb_n rst_ring_n}
+
+# Allowances for the two functional ECOs
+# Room is the free row area (fill cells count as free) inside the box of a unit's registers, grown by the margin.
+set eco_loop_registers {u_slice_allocator.*}
+set eco_loop_slack_min 1.25
+set eco_room_margin    20.0
+set eco_room           {u_slice_allocator.* 2000 u_cca_decision.* 1000}

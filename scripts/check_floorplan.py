@@ -298,7 +298,7 @@ def main():
     checker.check("synchronizer first stages unscanned", not scanned_skip, " ".join(scanned_skip[:3]))
 
     def through_repeaters(net):
-        """Readers of a net that see its value, through buffers and pairs of inverters."""
+        """Readers of a net that see its value, through buffers, delay cells and pairs of inverters."""
         found, todo, seen = [], [(net, 0)], set()
         while todo:
             current, parity = todo.pop()
@@ -307,7 +307,7 @@ def main():
             seen.add((current, parity))
             for inst, pin in readers.get(current, []):
                 master = components.get(inst, ("",))[0]
-                if re.match(r"sg13g2_buf_", master) and pin == "A":
+                if re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
                     todo.append((pin_of.get((inst, "X")), parity))
                 elif re.match(r"sg13g2_inv_", master) and pin == "A":
                     todo.append((pin_of.get((inst, "Y")), 1 - parity))

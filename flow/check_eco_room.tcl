@@ -1,0 +1,101 @@
+# ECO allowances of a routed stage: allocator loop slack and free room around the changed units
+
+source [file join [file dirname [info script]] backend.tcl]
+
+set stage    $::env(CHECK_STAGE)
+set failures 0
+
+proc result {ok what} {
+  if {!$ok} {
+    incr ::failures
+  }
+  puts "[expr {$ok ? {PASS} : {FAIL}}] $what"
+}
+
+# Time the stage on extracted wires
+set ::clock_tree_built 1
+open_stage_corners $stage
+if {[info exists ::env(CHECK_OVERRIDE)]} {
+  puts "check: settings and constraints changed by $::env(CHECK_OVERRIDE)"
+  source $::env(CHECK_OVERRIDE)
+}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+
+# Find the allocator's registers, by their data pins
+set loop_cells [get_cells -quiet $eco_loop_registers]
+if {[llength $loop_cells] == 0} {
+  error "no cell matches $eco_loop_registers"
+}
+set loop_data_pins [get_pins -quiet -of_objects $loop_cells -filter "lib_pin_name == D"]
+set loop_cells [get_cells -of_objects $loop_data_pins]
+
+# Take the worst setup slack into and out of those registers at the slow corner
+set paths_to   [find_timing_paths -path_delay max -corner slow -to $loop_data_pins -group_path_count 1]
+set paths_from [find_timing_paths -path_delay max -corner slow -from $loop_cells -group_path_count 1]
+if {[llength $paths_to] == 0 || [llength $paths_from] == 0} {
+  error "no timed path into or out of $eco_loop_registers"
+}
+foreach {label paths} [list into $paths_to "out of" $paths_from] {
+  set path  [lindex $paths 0]
+  set slack [get_property $path slack]
+  set start [get_full_name [get_property $path startpoint]]
+  set end   [get_full_name [get_property $path endpoint]]
+  result [expr {$slack >= $eco_loop_slack_min}] [format "allocator loop %s its %d registers: slow setup slack %.3f ns (at least %.2f), %s to %s" \
+    $label [llength $loop_cells] $slack $eco_loop_slack_min $start $end]
+}
+
+# Measure the free row area around each unit
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach {pattern needed} $eco_room {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend boxes [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]
+    }
+  }
+  if {[llength $boxes] == 0} {
+    error "no instance matches $pattern"
+  }
+  set margin [expr {round($eco_room_margin * $dbu)}]
+  set x0 [expr {[tcl::mathfunc::min {*}[lmap {a b c d} $boxes {set a}]] - $margin}]
+  set y0 [expr {[tcl::mathfunc::min {*}[lmap {a b c d} $boxes {set b}]] - $margin}]
+  set x1 [expr {[tcl::mathfunc::max {*}[lmap {a b c d} $boxes {set c}]] + $margin}]
+  set y1 [expr {[tcl::mathfunc::max {*}[lmap {a b c d} $boxes {set d}]] + $margin}]
+
+  # Row area inside the box
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set w [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+    set h [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+    if {$w > 0 && $h > 0} {
+      set row_area [expr {$row_area + double($w) * $h}]
+    }
+  }
+
+  # Area of the cells inside it, fill cells left out
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [lsearch -exact $fill_cells [$master getName]] >= 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    set w [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+    set h [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+    if {$w > 0 && $h > 0} {
+      set used [expr {$used + double($w) * $h}]
+    }
+  }
+  set free [expr {($row_area - $used) / ($dbu * $dbu)}]
+  set box_um [format "%.0f %.0f %.0f %.0f" [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+    [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+  result [expr {$free >= $needed}] [format "room around %s: %.0f um2 free of %.0f um2 of rows in (%s) (at least %d)" \
+    $pattern $free [expr {$row_area / ($dbu * $dbu)}] $box_um $needed]
+}
+
+puts "check: ECO allowances of $stage, $failures failed"
+if {$failures > 0} {
+  exit 1
+}
