@@ -25,7 +25,7 @@ if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
   exit
 }
 
-# Record each net's pins and the places of their cells
+# Record each net's pins with the masters and places of their cells
 proc net_signatures {} {
   set result [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -35,7 +35,8 @@ proc net_signatures {} {
     set terms {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+      lappend terms [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+        [$inst getLocation] [$inst getOrient]]
     }
     dict set result [$net getName] [lsort $terms]
   }
@@ -61,7 +62,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# Take the wires off each net whose pins changed or moved
+# Take the wires off each net whose pins changed, moved or were resized
 set after [net_signatures]
 set touched 0
 dict for {name terms} $after {
