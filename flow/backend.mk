@@ -87,8 +87,10 @@ own-checks: check-final check-gds-layers check-gds-layers-bad check-eco-room che
   scan-shift scan-shift-bad reset-x reset-x-bad
 
 # Full sign-off run on the finished layout, after the project's own checks
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
 signoff: own-checks views $(B)/final.def $(B)/final.gds $(B)/synth.v
-	$(PINNED) signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff-full -j $(THREADS)
+	$(PINNED) signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff-full -j $(THREADS) $(SIGNOFF_RECORD)
 
 # Hand-off views: abstract, a timing model for each corner in a session of its own, parasitics, constraints,
 # netlist and GDS

@@ -106,6 +106,28 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
 
+# Outline frozen with the RTL: the 2:1 core that the 46% starting utilization gave, and the die with its pin margin
+[[goal]]
+figure = "core_width_um"
+min = 3152.63
+max = 3152.65
+
+[[goal]]
+figure = "core_height_um"
+min = 1576.25
+max = 1576.27
+
+[[goal]]
+figure = "die_width_um"
+min = 3172.79
+max = 3172.81
+
+[[goal]]
+figure = "die_height_um"
+min = 1598.93
+max = 1598.95
+
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_bridge.ring_request"]
