@@ -1820,6 +1820,27 @@ module wisun_bb_tb;
     bit [31:0]    b0;
 
     bring_up();
+
+    // A slice moved off a busy channel measures the new one afresh, so with the threshold at 0 a CCA
+    // on a quiet channel finds it clear. SETTLE and CCA_WINDOW are short, so that the first energy
+    // block after the retune decides.
+    reg_write(A_CCA_CTRL, 32'd0);
+    busy = rf_carrier(0, 8'd3, 30, 600.0);
+    wait_us(10);
+    random_psdu(psdu, 1);
+    transmit(tx_explicit(0, 8'd3, 0), psdu, TX_BUSY, code);
+    rf_wait(busy);
+    settle_us = 2;
+    cca_window_us = 7;
+    reg_write(A_SETTLE, 32'(settle_us));
+    reg_write(A_CCA_WINDOW, 32'(cca_window_us));
+    transmit(tx_explicit(0, 8'd11, 0), psdu, TX_SENT, code);
+    settle_us = 4;
+    cca_window_us = 8;
+    reg_write(A_SETTLE, 32'(settle_us));
+    reg_write(A_CCA_WINDOW, 32'(cca_window_us));
+    reg_write(A_CCA_CTRL, 32'h0000_FFFF);
+
     tx_gap_random = 1;
     write_nbr(0, random_nbr(0, now_floor()));
     n = random_nbr(1, now_floor());
@@ -2067,13 +2088,14 @@ module wisun_bb_tb;
         rf_frame f;
         wait_us(40);
         expect_slice(3, {2'd0, 8'd1}, 3'b100, "CCA beside three taken slices");
-        // Start each frame two decimated samples further into the bit than the last
+        // Start each frame two decimated samples further into the bit than the last. Each preamble has
+        // exactly RX_MODE.preamble_bits bits, so the bit timing must lock within it.
         anchor = bb_cycle;
         for (int j = 0; j < 5; j++) begin
           while ((bb_cycle - anchor) % 400 != 80 * j) @(posedge clk_bb);
           random_psdu(psdu, 2 + j);
           embed_sfd(psdu, j);
-          f = rf_send(0, 8'd1, 4, 32, psdu, 1);
+          f = rf_send(0, 8'd1, 4, 16, psdu, 1);
           wait_frame(f);
           expect_energy(f, 3, reference, $sformatf("CCA slice, frame %0d", j));
         end
@@ -2220,6 +2242,21 @@ module wisun_bb_tb;
     end
   endtask
 
+  // Every register of the baseband domain reads 0 after its reset, and STATUS shows only ready once
+  // the walk is over. TX_STATUS and the time base are left to the callers.
+  task automatic check_reset_values();
+    bit [15:0] regs[$];
+    regs = '{A_SCHED_CTRL, A_OWN_EUI_HI, A_OWN_EUI_LO, A_UC_SCHED, A_BC_SCHED, A_BC_DWELL, A_SLOTS,
+             A_TX_LEAD, A_SETTLE, A_ALLOC_STAT, A_RX_MODE, A_SFD, A_ENERGY_CFG, A_CCA_CTRL,
+             A_CCA_WINDOW, A_TX_MODE, A_PLAN_DATA_LO, A_PLAN_DATA_HI};
+    for (int k = 0; k < 4; k++) regs.push_back(A_SLICE_STATE + 16'(k));
+    for (int k = 0; k < 5; k++) regs.push_back(A_NBR_DATA + 16'(k));
+    for (int k = 0; k < 32; k++) if (k % 8 != 7) regs.push_back(A_PLAN + 16'(k));
+    foreach (regs[k]) reg_expect(regs[k], 32'hFFFF_FFFF, 32'd0, "value after the baseband reset");
+    reg_expect(A_STATUS, 32'h0000_0007, 32'h0000_0001, "STATUS after the walk");
+    note($sformatf("%0d registers read their reset values", regs.size() + 1));
+  endtask
+
   // Reset in mid-traffic: a partial transmit frame, a partial receive packet, accesses during
   // the reset and a beat offered in the first cycle after it
   task automatic reset_in_traffic(bit ring_too);
@@ -2289,6 +2326,7 @@ module wisun_bb_tb;
                "TX_STATUS after the frame offered at the release");
     if (synth_q.size() != 0 || dac_frames.size() != 0 || dac_cur != null)
       fail("synthesizer or converter activity from a frame on a disabled plan");
+    check_reset_values();
     rx_cur = null;
     for (int p = 0; p < 4; p++) plans[p].enable = 1;
     write_config();
@@ -2464,6 +2502,7 @@ module wisun_bb_tb;
     check_after_bb_reset(1);
     check_time();
     for (int k = 0; k < 4; k++) expect_slice(k, {2'd0, 8'd0}, 3'b000, "slice after the reset");
+    check_reset_values();
     check_frames_received();
   endtask
 
