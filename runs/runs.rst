@@ -46,6 +46,25 @@ clocks and estimated wires, so they are estimates.
      - not run
      - 1,215,906 um2 of cells in the full run; not measured here
 
+   * - repair stage trial on a copy, hold margin 0.08 ns (eco_stage_trial.rst)
+     - 458a965 layout
+     - routed copy repaired and routed again
+     - +0.877 (flow)
+     - 0
+     - +0.125 (fast corner, flow)
+     - 0
+     - 0 (router)
+     - 595 hold buffers added
+   * - full sign-off with own checks (full_signoff.rst)
+     - 07f684c, clean clone
+     - GDS, full sign-off (SIGNOFF FAIL on two stale pending rows, mutants open)
+     - +0.876 sign-off
+     - 0
+     - +0.038 (fast corner)
+     - 0
+     - 0 (deck), 0 (router)
+     - 48.3% utilization, 1,216,856 um2 of cells
+
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``
-(``signoff run signoff/wisun_bb.toml --only slack,electrical,clocks --record``
-at commit 747893e) and holds the figures that its ``record`` check compares.
+(``make signoff SIGNOFF_RECORD=--record`` in a clean clone of commit 07f684c)
+and holds the figures that its ``record`` check compares.
