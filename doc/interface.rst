@@ -672,7 +672,9 @@ Receiving
 
 The demodulator of each slice mixes its channel to baseband, decimates to ten
 samples per symbol, discriminates the frequency, recovers symbol timing and
-slices bits. A positive frequency deviation is a 1 (I = cos, Q = sin of a
+slices bits. The symbol timing follows the sender's clock, so a frame whose bit
+rate differs from the one that ``RX_MODE.rate`` selects by up to 300 ppm either
+way is received over its whole length, 2047 bytes included. A positive frequency deviation is a 1 (I = cos, Q = sin of a
 rising phase). Signals on other channels do not disturb a slice when their
 offset from its channel is an integer multiple, 2 or more, of ten times the
 bit rate, since the decimator has its nulls there. The block neither adds nor

@@ -602,9 +602,11 @@ module wisun_bb_tb;
     real          dev_hz;
     real          amp;
     int           spb;
+    int           ppm;
+    longint       bit_span;
+    longint       elapsed;
     bit           bits[$];
     int           pos;
-    int           sub;
     bit [31:0]    phase;
     bit [31:0]    step_one;
     bit [31:0]    step_zero;
@@ -651,13 +653,22 @@ module wisun_bb_tb;
       sq = 0.0;
       foreach (rf_active[k]) begin
         rf_frame f;
+        longint  over;
         f = rf_active[k];
+        f.elapsed += 1_000_000;
+        over = f.elapsed - f.bit_span;
         f.phase += f.bits[f.pos] ? f.step_one : f.step_zero;
+
+        // Give the part of the sample past a bit edge the next bit's frequency
+        if (over > 0 && f.pos + 1 < f.bits.size() && f.bits[f.pos + 1] != f.bits[f.pos]) begin
+          bit [31:0] part;
+          part = 32'((longint'(f.step_one - f.step_zero) * over) / 1_000_000);
+          f.phase += f.bits[f.pos + 1] ? part : -part;
+        end
         si += f.amp * cos_table[f.phase[31:20]];
         sq += f.amp * cos_table[12'(f.phase[31:20] - 12'd1024)];
-        f.sub++;
-        if (f.sub == f.spb) begin
-          f.sub = 0;
+        if (over >= 0) begin
+          f.elapsed = over;
           f.pos++;
           if (f.pos == f.sfd_end_bit) f.sfd_end_cycle = bb_cycle;
           if (f.pos == f.bits.size()) begin
@@ -692,10 +703,12 @@ module wisun_bb_tb;
     for (int i = 0; i < n; i++) bits.push_back(lsb_first ? value[i] : value[n - 1 - i]);
   endfunction
 
-  // Start a frame: preamble, SFD, PHR and PSDU; want 1 = must be received, 0 = must not, 2 = either
+  // Start a frame: preamble, SFD, PHR and PSDU; want 1 = must be received, 0 = must not, 2 = either.
+  // A bit-rate offset of ppm stretches every bit to (1 + ppm / 1e6) nominal bit periods, while the
+  // carrier and the sample clock stay exact.
   function automatic rf_frame rf_send(bit [1:0] plan, bit [7:0] number, int rate, int pre_bits,
                                       byte unsigned psdu[$], int want, int length = -1,
-                                      bit fcs32 = 0, real amp = 400.0);
+                                      bit fcs32 = 0, real amp = 400.0, int ppm = 0);
     rf_frame f;
     f = new;
     f.plan = plan;
@@ -706,6 +719,10 @@ module wisun_bb_tb;
     f.step_zero = phase_step(f.freq_hz - f.dev_hz);
     f.amp = amp;
     f.spb = samples_per_bit(rate);
+    f.ppm = ppm;
+
+    // Count the bit period in millionths of a sample
+    f.bit_span = longint'(f.spb) * (1_000_000 + ppm);
     f.psdu = psdu;
     f.phr = {3'd0, fcs32, 1'b0, 11'(length >= 0 ? length : psdu.size())};
     for (int i = 0; i < pre_bits; i++) f.bits.push_back(~i[0]);
@@ -733,6 +750,7 @@ module wisun_bb_tb;
     f.step_zero = phase_step(f.freq_hz - f.dev_hz);
     f.amp = amp;
     f.spb = samples_per_bit(4);
+    f.bit_span = longint'(f.spb) * 1_000_000;
     for (int i = 0; i < nbits; i++) f.bits.push_back(1'($urandom_range(1)));
     f.sfd_end_bit = -1;
     f.want = 0;
@@ -1027,8 +1045,9 @@ module wisun_bb_tb;
       fail($sformatf("frame on %s stamped %0d us, SFD ended near %0.1f us",
                      chan_str(f.plan, f.number), t, expected));
     if (f.energy == 0) fail($sformatf("frame on %s reports energy 0", chan_str(f.plan, f.number)));
-    note($sformatf("frame of %0d bytes from slice %0d on %s, energy %0d", length, p.tid,
-                   chan_str(f.plan, f.number), f.energy));
+    note($sformatf("frame of %0d bytes from slice %0d on %s, energy %0d%s", length, p.tid,
+                   chan_str(f.plan, f.number), f.energy,
+                   f.ppm != 0 ? $sformatf(", bit rate off by %0d ppm", f.ppm) : ""));
   endfunction
 
   // Every frame that must arrive has arrived
@@ -1608,10 +1627,11 @@ module wisun_bb_tb;
       begin
         // Frames on four channels: slice 0 listens on 3/1, and the others are tuned by a CCA
         // that finds the channel busy and lasts past the SFD, so that the frame holds the slice
-        // once the CCA flag is cleared
+        // once the CCA flag is cleared. The last frame comes 300 ppm fast.
         for (int k = 0; k < 4; k++) begin
           random_psdu(psdu, 64 - 12 * k);
-          frames[k] = rf_send(k == 0 ? 2'd3 : 2'd0, 8'(1 + 2 * k), 4, 72, psdu, 1);
+          frames[k] = rf_send(k == 0 ? 2'd3 : 2'd0, 8'(1 + 2 * k), 4, 72, psdu, 1,
+                              .ppm(k == 3 ? -300 : 0));
           if (k > 0) begin
             wait_us(150);
             transmit(tx_explicit(0, 8'(1 + 2 * k), 0), psdu, TX_BUSY, code);
@@ -2134,10 +2154,11 @@ module wisun_bb_tb;
     wait_frame(f);
     reference = f.energy;
 
+    // The long frame comes 300 ppm slow, about five bits late at its end
     random_psdu(psdu, 2047);
     embed_sfd(psdu, 1000);
-    f = rf_send(3, 5, 4, 32, psdu, 1);
-    note("2047-byte frame started");
+    f = rf_send(3, 5, 4, 32, psdu, 1, .ppm(300));
+    note("2047-byte frame started at +300 ppm");
     while (f.pos < f.sfd_end_bit + 24) @(posedge clk_bb);
     slices_beside_frame(reference);
     wait_frame(f, 200);
