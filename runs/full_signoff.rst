@@ -1,5 +1,5 @@
-Full sign-off run of commit 07f684c
-===================================
+Full sign-off runs of commits 07f684c and 409b577
+=================================================
 
 ``make signoff SIGNOFF_RECORD=--record`` ran in a clean clone of commit 07f684c.
 It rebuilt the design from synthesis to GDS, ran the project's own checks and
@@ -69,3 +69,22 @@ the configuration freezes nothing, lists no committed view, has no partition
 and plants no fault. ``record`` wrote the figures to ``runs/signoff.csv``
 rather than comparing them. The run took 2 h 20 min, most of it in DRC
 (8,205 s) and gate-level simulation (7,474 s).
+
+Second run, commit 409b577
+--------------------------
+
+The same command ran again in a clean clone of commit 409b577, after the two
+stale pending rows were removed and with the bench of commit be7f9da::
+
+    SIGNOFF OPEN wisun_bb (not signed off): 28 passed; open: mutants;
+      not applicable: frozen, rebuilt, levels, faults, record
+
+    fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+    pass control: 75 % (at least 70), 15 of 20 caught (2 others proved equivalent, 1 set aside)
+
+Every gate-level run passed again on both netlists (20 of 20 items), and the
+rtl check passed. The layout figures equal those of the first run, so its
+``--record`` left ``runs/signoff.csv`` unchanged. The run took 2 h 14 min.
+The bench change of commit 5ef5618 (a rate offset on two frames) came later,
+so it ran in RTL simulation (the bench, coverage and mutant checks of a CI run
+in a clean clone, 22 of 30 mutants) but not at gate level.

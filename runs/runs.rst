@@ -65,6 +65,16 @@ clocks and estimated wires, so they are estimates.
      - 0 (deck), 0 (router)
      - 48.3% utilization, 1,216,856 um2 of cells
 
+   * - second full sign-off (full_signoff.rst)
+     - 409b577, clean clone
+     - GDS, full sign-off (SIGNOFF OPEN, mutants open)
+     - +0.876 sign-off
+     - 0
+     - +0.038 (fast corner)
+     - 0
+     - 0 (deck), 0 (router)
+     - 48.3% utilization, 1,216,856 um2 of cells
+
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``
 (``make signoff SIGNOFF_RECORD=--record`` in a clean clone of commit 07f684c)
 and holds the figures that its ``record`` check compares.

@@ -14,11 +14,11 @@ own clock. The block is flat, with twelve SRAM macros.
 ## Status
 
 The design is **not signed off**. The last full run of `make signoff`, in a
-clean clone of commit 07f684c (`runs/full_signoff.rst`), ended SIGNOFF FAIL
-with 26 checks passed. Its two failures were pending rows under which nothing
-failed any more (gatesim and rtl), and both rows have since been removed. The
-one open item is the mutant score, listed in `signoff/pending`. The figures
-below come from that run unless the row names another.
+clean clone of commit 409b577 (`runs/full_signoff.rst`), ended SIGNOFF OPEN
+with 28 checks passed and one open item, the mutant score, which stands in
+`signoff/pending`. The figures below come from that run, whose layout and
+figures equal those of the run of commit 07f684c, unless the row names another
+run.
 
 ### RTL freeze
 
@@ -33,25 +33,25 @@ failing test, stated in its commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_bb setup, slow corner, 5% OCV | >= 0 at 8.333 ns | +0.876 ns | full sign-off, 07f684c |
-| hold, slow and fast corners | >= 0 | +0.038 ns fast, +0.218 ns slow | full sign-off, 07f684c |
-| shift mode (25 MHz) | >= 0 | +16.296 ns setup, +0.038 ns hold | full sign-off, 07f684c |
-| clk_ring | 50 ns | met in func and shift | full sign-off, 07f684c |
-| port skew, clock slew | sign-off limits | 0.075 ns (at most 0.5), 56 ps (at most 150) | full sign-off, 07f684c |
-| transmit request to synth_load | <= 26 cycles | 22 cycles | full sign-off, 07f684c |
-| sweep of 512 neighbors | <= 511 cycles | 511 cycles | full sign-off, 07f684c |
-| allocator commit | 1 cycle | 1 cycle | full sign-off, 07f684c |
+| clk_bb setup, slow corner, 5% OCV | >= 0 at 8.333 ns | +0.876 ns | full sign-off, 409b577 |
+| hold, slow and fast corners | >= 0 | +0.038 ns fast, +0.218 ns slow | full sign-off, 409b577 |
+| shift mode (25 MHz) | >= 0 | +16.296 ns setup, +0.038 ns hold | full sign-off, 409b577 |
+| clk_ring | 50 ns | met in func and shift | full sign-off, 409b577 |
+| port skew, clock slew | sign-off limits | 0.075 ns (at most 0.5), 56 ps (at most 150) | full sign-off, 409b577 |
+| transmit request to synth_load | <= 26 cycles | 22 cycles | full sign-off, 409b577 |
+| sweep of 512 neighbors | <= 511 cycles | 511 cycles | full sign-off, 409b577 |
+| allocator commit | 1 cycle | 1 cycle | full sign-off, 409b577 |
 | allocator loop slack for ECO A | >= 1.25 ns, slow corner | +2.734 ns | own check, full sign-off run |
-| cells | about 32,000 (bar 64,000) | 61,364 after synthesis | full sign-off, 07f684c |
-| outline | 2:1, long edge north, 46% start | 3,152.64 x 1,576.26 um core, 48.3% after routing | full sign-off, 07f684c |
-| static IR drop | <= 2% per rail | 0.083% VDD, 0.07% VSS, fed at the plan's 168 TopMetal2 crossings a net | full sign-off, 07f684c |
+| cells | about 32,000 (bar 64,000) | 61,364 after synthesis | full sign-off, 409b577 |
+| outline | 2:1, long edge north, 46% start | 3,152.64 x 1,576.26 um core, 48.3% after routing | full sign-off, 409b577 |
+| static IR drop | <= 2% per rail | 0.083% VDD, 0.07% VSS, fed at the plan's 168 TopMetal2 crossings a net | full sign-off, 409b577 |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no TopMetal1 or TopMetal2 signal wire, no TopMetal2 or TopVia2 shape in the GDS | full sign-off and own check |
-| DRC, LVS | clean, no waiver | 0 violations, LVS pass | full sign-off, 07f684c |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | pass | full sign-off, 07f684c |
-| gate-level simulation | every run, both netlists | pass, 4 starts each | full sign-off, 07f684c |
+| DRC, LVS | clean, no waiver | 0 violations, LVS pass | full sign-off, 409b577 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | pass | full sign-off, 409b577 |
+| gate-level simulation | every run, both netlists | pass, 4 starts each | full sign-off, 409b577 |
 | scan | every chain shifts | 8 chains (1,370 or 1,371 on clk_bb, 147 on clk_ring) shift in simulation | own check, full sign-off run |
-| mutants | 26 of 30, 14 of 20 | 22 of 30, 14 of 20 (**open**) | sign-off mutant check on the bench of be7f9da |
-| coverage | 90% of lines and branches | 98.3% lines, 97.7% branches | full sign-off, 07f684c |
+| mutants | 26 of 30, 14 of 20 | 22 of 30 (**open**), 15 of 20 | full sign-off, 409b577; 22 of 30 and 14 of 20 in CI on the bench of 5ef5618 |
+| coverage | 90% of lines and branches | 98.3% lines, 97.7% branches | full sign-off, 409b577 |
 
 ## What is closed and what is open
 
@@ -61,6 +61,8 @@ testbenches, the top-level testbench, constraints for the `func` and `shift`
 modes, and the flow from synthesis to GDS with scan, clock tree, routing, a
 timing repair stage on the routed database, fill, the GDS merge and the
 hand-off views. The full sign-off run passes every check but the mutant score.
+The bench change of commit 5ef5618 (a 300 ppm rate offset) ran in RTL
+simulation but not yet at gate level.
 
 Open: the mutant score (22 of 30 over all modules against 26; the survivors and
 their reasons are in `signoff/pending`), and both ECOs. Clock-path slew has no
