@@ -73,3 +73,8 @@ max = 511
 [[goal]]
 figure = "bench_max_alloc_commit_cycles"
 max = 1
+
+# outline frozen with the RTL: a 2:1 core at 46% starting utilization gives a die of 3,172.80 x 1,598.94 um
+[[goal]]
+figure = "die_area_um2"
+max = 5073200
