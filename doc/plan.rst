@@ -351,7 +351,15 @@ flip-flops of 64 um2, near 900 um2), and the carrier-sense change about 40
 gates (near 400 um2). Twice that is required, 2,000 um2 around
 ``slice_allocator`` and 1,000 um2 around ``cca_decision``, so that the changed
 cells can be placed next to their logic while at most 300 cells move.
-``make check-eco-room`` measures both allowances on the finished layout.
+New flip-flops join existing clock leaves. The tree is built in clusters of
+8, the kit's fanout limit, so a leaf can take a new flip-flop only where it
+drives fewer than 8 pins. A leaf counts for a unit when one of its flip-flops
+lies in the unit's box, its slew at the slow corner is at most 0.15 ns and
+the arrival at its flip-flops lies inside the spread of every ``clk_bb``
+register's arrival, so that the new flip-flop widens neither. At least 4
+such leaves are required for ``slice_allocator`` and 2 for ``cca_decision``.
+
+``make check-eco-room`` measures these allowances on the finished layout.
 
 Timing repair on the routed database
 ------------------------------------

@@ -81,7 +81,7 @@ check-eco-room: $(B)/final.odb flow/check_eco_room.tcl
 # See it fail with clk_bb at 5 ns and a room demand larger than the core
 check-eco-room-bad: $(B)/final.odb flow/check_eco_room.tcl tests/cases/eco_room_bad.tcl
 	(CHECK_STAGE=final CHECK_OVERRIDE=tests/cases/eco_room_bad.tcl $(call pnr_run,flow/check_eco_room.tcl,$(B)/check_eco_room_bad.log)) > /dev/null; \
-	  grep -E '^(PASS|FAIL|check:)' $(B)/check_eco_room_bad.log; grep -q '^check: .* 3 failed' $(B)/check_eco_room_bad.log
+	  grep -E '^(PASS|FAIL|check:)' $(B)/check_eco_room_bad.log; grep -q '^check: .* 4 failed' $(B)/check_eco_room_bad.log
 
 own-checks: check-final check-gds-layers check-gds-layers-bad check-eco-room check-eco-room-bad \
   scan-shift scan-shift-bad reset-x reset-x-bad

@@ -89,10 +89,75 @@ foreach {pattern needed} $eco_room {
     }
   }
   set free [expr {($row_area - $used) / ($dbu * $dbu)}]
+  set unit_box($pattern) [list $x0 $y0 $x1 $y1]
   set box_um [format "%.0f %.0f %.0f %.0f" [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
     [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
   result [expr {$free >= $needed}] [format "room around %s: %.0f um2 free of %.0f um2 of rows in (%s) (at least %d)" \
     $pattern $free [expr {$row_area / ($dbu * $dbu)}] $box_um $needed]
+}
+
+# Count the clock leaves that a new flop in each unit can join
+# A leaf qualifies when one of its sinks lies in the unit's box, it has a free sink under the fanout limit,
+# its slew is under the limit, and its arrival lies inside the spread of the base's clk_bb registers.
+set arrivals {}
+foreach pin [all_registers -clock clk_bb -clock_pins] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+if {[llength $arrivals] == 0} {
+  error "no clocked register pin found"
+}
+set arrival_min [tcl::mathfunc::min {*}$arrivals]
+set arrival_max [tcl::mathfunc::max {*}$arrivals]
+puts [format "check: clk_bb register arrivals %.3f to %.3f ns over %d pins" $arrival_min $arrival_max [llength $arrivals]]
+
+foreach {pattern needed} $eco_new_flops {
+  lassign $unit_box($pattern) x0 y0 x1 y1
+  set leaves 0
+  set spare 0
+  set worst_slew 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks 0
+    set clock_pins {}
+    set inside 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      incr sinks
+      if {[[$term getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lappend clock_pins [$term getInst]
+      lassign [$term getAvgXY] found x y
+      if {$found && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set inside 1
+      }
+    }
+    if {!$inside || $sinks >= $eco_leaf_fanout_max} {
+      continue
+    }
+    set slew 0.0
+    set fits 1
+    foreach inst $clock_pins {
+      set pin [get_pins [$inst getName]/CLK]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival < $arrival_min || $arrival > $arrival_max} {
+        set fits 0
+      }
+    }
+    if {!$fits || $slew > $eco_leaf_slew_max} {
+      continue
+    }
+    incr leaves
+    incr spare [expr {$eco_leaf_fanout_max - $sinks}]
+    set worst_slew [expr {max($worst_slew, $slew)}]
+  }
+  result [expr {$leaves >= $needed}] [format "clock leaves for new flops in %s: %d leaves with %d free sinks, worst slew %.3f ns (at most %.2f) (at least %d leaves)" \
+    $pattern $leaves $spare $worst_slew $eco_leaf_slew_max $needed]
 }
 
 puts "check: ECO allowances of $stage, $failures failed"

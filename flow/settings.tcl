@@ -88,3 +88,7 @@ set eco_loop_registers {u_slice_allocator.*}
 set eco_loop_slack_min 1.25
 set eco_room_margin    20.0
 set eco_room           {u_slice_allocator.* 2000 u_cca_decision.* 1000}
+# New flops of each change, and the clock leaves that they may join
+set eco_new_flops        {u_slice_allocator.* 4 u_cca_decision.* 2}
+set eco_leaf_fanout_max  8
+set eco_leaf_slew_max    0.15
