@@ -180,10 +180,24 @@ SIGNOFF_JOBS  ?= 12
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-function:
-	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CHECKS) --out $(BUILD)/signoff-function -j $(SIGNOFF_JOBS)
+	$(PINNED) signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CHECKS) --out $(BUILD)/signoff-function -j $(SIGNOFF_JOBS)
 
 signoff-early: $(B)/scan_stitch.odb
-	signoff run signoff/$(DESIGN).toml --early $(B)/scan_stitch.def --out $(BUILD)/signoff-early -j $(SIGNOFF_JOBS)
+	$(PINNED) signoff run signoff/$(DESIGN).toml --early $(B)/scan_stitch.def --out $(BUILD)/signoff-early -j $(SIGNOFF_JOBS)
 
-# Everything that runs at each landing
-ci: model generated unit bench reset-x reset-x-bad signoff-function ci-flow check-stage signoff-early
+# Everything that runs at each landing, in two groups side by side on their own cores
+# The flow through global placement takes the first four cores, the function checks the rest.
+CI_CORES          := $(shell nproc)
+CI_FLOW_STEPS     := ci-flow check-stage signoff-early
+CI_FUNCTION_STEPS := model generated unit bench reset-x reset-x-bad signoff-function
+CI_FLOW_VARS      := CPUS=0-3 THREADS=4 SIGNOFF_JOBS=4
+CI_FUNCTION_VARS  := CPUS=4-$(shell echo $$(( $(CI_CORES) - 1 ))) THREADS=4 SIGNOFF_JOBS=$(shell echo $$(( $(CI_CORES) - 4 )))
+
+ci: | $(B)
+	@test $(CI_CORES) -ge 8 || { echo "ci: needs 8 cores or more, found $(CI_CORES)"; exit 1; }
+	@start=$$(date +%s); \
+	scripts/ci_steps.sh flow "$(CI_FLOW_VARS)" $(CI_FLOW_STEPS) & flow=$$!; \
+	scripts/ci_steps.sh function "$(CI_FUNCTION_VARS)" $(CI_FUNCTION_STEPS); function_status=$$?; \
+	wait $$flow; flow_status=$$?; \
+	echo "ci: flow exit $$flow_status, function exit $$function_status, $$(( $$(date +%s) - start )) s in all"; \
+	test $$flow_status -eq 0 -a $$function_status -eq 0

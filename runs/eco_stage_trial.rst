@@ -5,15 +5,10 @@ The routed layout of commit 458a965 has no negative slack, so the stage
 ``route_eco`` keeps it unchanged and its repair branch does not run in the
 normal flow. To see that branch work, it was run once on a copy of the routed
 database (``route_detail.odb`` and its SPEF) with the hold margin raised to
-0.08 ns, which 28 endpoints missed::
-
-    ECO_HOLD_MARGIN=0.08 ... laypnr ... flow/route_eco.tcl   (DESIGN_DIR on a copy)
-
-    [INFO RSZ-0046] Found 28 endpoints with hold violations.
-    [INFO RSZ-0132] Resized 63 instances.
-    [INFO RSZ-0032] Inserted 595 hold buffers.
-    route eco: 607 cells added, 1181 nets to route again
-    route_eco: 0 violations left
+0.08 ns, which 28 endpoints missed. The repair found those 28 hold misses,
+resized 63 cells and inserted 595 hold buffers, 607 cells in all, and 1,181
+nets were routed again, with no violation left by the router. The log lines
+are kept with the tool notes in ``tools/logs``.
 
 The first trial left the wires of resized cells in place, since the record of
 each net compared only names, pins and places. The cell's master is now part

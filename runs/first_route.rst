@@ -109,7 +109,7 @@ The layer adjustments (Metal2 0.6, Metal3 0.5, Metal4 and Metal5 0.15) were
 lowered from Metal2 0.65 after that setting left one edge beside
 ``u_nbr_bank4`` over the adjusted capacity. The global route stage fails on a
 real overflow: with the signal layers cut to Metal2 and Metal3 it stopped with
-GRT-0116 and wrote ``route_global_congested.odb``.
+the router's congestion error and wrote ``route_global_congested.odb``.
 
 Sign-off
 --------
