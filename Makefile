@@ -151,7 +151,8 @@ clean:
 	rm -rf $(B)
 
 # Reference models and their self-tests
-MODEL_TESTS := hop_model.py:--self-test alloc_model.py: demod_model.py: tx_model.py:
+MODEL_TESTS := hop_model.py:--self-test alloc_model.py: alloc_model.py:--revision=A alloc_model.py:--revision=B \
+  cca_model.py: cca_model.py:--revision=B demod_model.py: tx_model.py:
 
 model:
 	@for entry in $(MODEL_TESTS); do \

@@ -399,9 +399,9 @@ Receiver
      - energy above which the channel is busy (energy is the mean of (I^2 + Q^2) / 2^13 of the slice's filter output: a full-scale carrier on the channel reads about 32,900, no signal 0)
    * -
      -
-     - 16 reserved
-     - RO
-     - reads 0; reserved for the carrier-sense select
+     - 16 ``carrier_sense``
+     - RW
+     - revision B: 1 selects carrier-sense CCA (see Revisions). In the base and revision A the bit reads 0 and a write to it is ignored.
    * - 0x0114
      - ``CCA_WINDOW``
      - 15:0
@@ -409,9 +409,9 @@ Receiver
      - us of energy measurement after ``SETTLE`` before the CCA result is taken
    * - 0x0118 + k
      - ``SLICE_STATE`` k
-     - 9:0 ``channel``, 12:10 ``uses``, 13 ``receiving``, 23:16 ``drops``
+     - 9:0 ``channel``, 12:10 ``uses``, 13 ``receiving``, 14 ``held``, 23:16 ``drops``
      - RO
-     - slice k's channel (plan in 9:8), its uses (unicast, broadcast, CCA), a frame in progress, dropped frames
+     - slice k's channel (plan in 9:8), its uses (unicast, broadcast, CCA), a frame in progress, its preamble hold (revisions A and B, 0 in the base), dropped frames
 
 Transmitter
 ~~~~~~~~~~~
@@ -835,3 +835,158 @@ Requests that meet
      - a started packet is finished first; while the sweep runs no frame packet starts
    * - transmit and sweep
      - a transmit request takes the input slot and the sweep waits a cycle
+
+Revisions
+---------
+
+The block exists in three revisions. The base is the design described above.
+Revision A is the base with a preamble hold in the allocator, and revision B
+is revision A with carrier-sense CCA. Both changes are made on the routed base,
+so the ports, their timing and every register bit not named below behave as in
+the base. The allocator still commits a result in the cycle it arrives in, and
+``ALLOC_STAT.commit_cycles`` never exceeds 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - contains
+     - register bits added to the base
+   * - base
+     - the design above
+     -
+   * - A
+     - the base and the preamble hold
+     - ``SLICE_STATE.held`` (bit 14)
+   * - B
+     - revision A and carrier-sense CCA
+     - ``SLICE_STATE.held`` (bit 14), ``CCA_CTRL.carrier_sense`` (bit 16)
+
+No register holds the revision number. You can tell revision B from the others
+by writing 1 to ``CCA_CTRL.carrier_sense`` and reading it back. The base and
+revision A cannot be told apart by a register.
+
+Preamble hold (revision A)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the base a broadcast listen result may preempt a slice that has found a
+preamble and is searching for the SFD, and the frame is lost. In revision A
+such a slice is protected from broadcast results until its SFD search ends.
+Unicast and CCA results are judged as in the base.
+
+A slice reports a preamble to the allocator (the slice's ``preamble_seen``
+output, which a testbench can probe) from the cycle after the bit that
+completes ``RX_MODE.preamble_bits`` alternating bits up to and including the
+cycle in which the SFD search ends. The search ends when the SFD is found, when
+``sfd_timeout`` bits pass without it, or when the slice stops listening or is
+retuned.
+
+Each slice has a hold flag, ``held``. It is 1 in cycle t + 1 exactly when, in
+cycle t, the slice reported a preamble, was not in its first cycle after a
+retune, was not given a new channel by the allocator, and kept at least one
+use flag after the allocator's commit. ``rst_bb_n`` clears it at once. For the
+events that start and end a hold, this means:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event in cycle t
+     - ``held`` in cycle t + 1
+   * - first cycle of a report, on a slice that keeps a use flag
+     - 1
+   * - first cycle after a report that ended with the SFD found, the slice showing a frame in progress
+     - 0, and the frame in progress protects the slice from cycle t on
+   * - first cycle after a report that ended with the SFD search timed out or the frame dropped
+     - 0, and the flag still protects the slice in cycle t
+   * - the commit clears the slice's last use flag (a unicast result on another channel, the end of the broadcast dwell, the CCA result taken)
+     - 0
+   * - the commit gives the slice a new channel (a unicast result that moves to it, a CCA preemption)
+     - 0, and the report in cycle t + 1, which still comes from the old channel, is ignored
+   * - ``rst_bb_n`` asserted
+     - 0 at once, without a clock edge
+
+A slice is protected in cycle t when ``held`` is 1, or when it reports a
+preamble in cycle t and that cycle is not its first after a retune. The
+protection therefore starts in the first cycle of a report and lasts one cycle
+beyond it, unless a frame in progress follows. ``SLICE_STATE.held``
+shows the flag in the cycle in which the register is read.
+
+A broadcast result that finds no busy slice on its channel and no free slice
+may preempt only a slice that is also not protected. Otherwise rule 3 of the
+allocator applies as in the base. When no slice is left, the result is
+rejected. No slice changes, and the reject is counted in
+``ALLOC_STAT.rejects`` like every other. A listen has no status code, since
+``TX_STATUS`` reports transmits only, and the slot timer does not repeat the
+request, so the node does not listen in that broadcast dwell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a broadcast result while every slice it could preempt is protected
+     - rejected and counted in ``ALLOC_STAT.rejects``
+   * - a broadcast result on the channel of a held slice
+     - the slice gains the broadcast flag without a retune and stays held
+   * - a unicast result on another channel while the unicast slice is held
+     - the unicast flag is cleared as in the base. If it was the slice's last flag, the hold ends at the same edge and the slice leaves its SFD search, and the new channel may take that slice as a free one
+   * - a CCA result while a slice is held
+     - the CCA may preempt a held slice and prefers one without a preamble, as in the base. The hold ends with the preemption
+   * - transmit, unicast and broadcast listen requests in one cycle
+     - the hop engine passes them on one a cycle in that order, so the broadcast result is judged on the state after the earlier commits
+   * - a broadcast result in the cycle of a broadcast or CCA release
+     - judged on the flags and holds before the release, as in the base
+   * - ``rst_bb_n`` during a hold
+     - the hold and every flag are cleared at once
+   * - ``rst_ring_n`` during a hold
+     - the hold is kept, and a ``SLICE_STATE`` read in flight is completed or dropped like any access
+
+Carrier-sense CCA (revision B)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CCA_CTRL.carrier_sense`` (bit 16) is RW and cleared by ``rst_bb_n``. At 0
+the CCA decision is the base's energy-only one, cycle for cycle. At 1 the
+channel is busy only when the slice's energy exceeds ``CCA_CTRL.threshold``
+and the slice has seen a carrier in its CCA window, so the bit never turns a
+clear channel into a busy one. In the base and revision A the bit reads 0 and a
+write to it is ignored.
+
+Let C be the cycle in which the allocator commits the transmit's CCA result
+to slice k, which is the cycle of ``synth_load``, and T the cycle in which the
+transmit takes the CCA result, ``SETTLE`` and then ``CCA_WINDOW`` us later
+(see Transmit). In either setting the decision in cycle T uses the energy, the
+threshold and ``carrier_sense`` of cycle T - 1.
+
+A carrier is a cycle in which the slice reports a preamble (as defined for
+revision A) or shows a frame in progress (``SLICE_STATE.receiving``). A frame in
+progress counts because its preamble was seen, possibly before the window. The
+CCA window is the cycles C + 1 to T - 1. It includes the settling time, because
+the slice's preamble detector restarts when the commit retunes it and from then
+on sees only the channel under assessment. Cycle C + 1 is left out when the commit
+retuned the slice, since the slice still reports its old channel in that
+cycle. When the CCA reuses a slice that already listens on the channel, nothing
+is retuned, and cycle C + 1 counts like the others.
+
+A slice that holds the CCA flag is never retuned, so no retune falls inside the
+window and every carrier in it was seen on the assessed channel. A slice keeps
+its record of a carrier only while it holds the CCA flag, so every window
+starts empty. ``rst_bb_n`` in the window ends the transmit, clears the record
+and clears ``carrier_sense``, which you must then write again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome with ``carrier_sense`` at 1
+   * - energy above the threshold, no carrier in the window
+     - clear, and the frame is sent
+   * - a preamble whose SFD search timed out within the window
+     - busy if the energy is above the threshold
+   * - a frame received through the whole window
+     - busy if the energy is above the threshold
+   * - a report only in cycle C + 1, after a retune by the commit
+     - not counted
+   * - a report that starts in cycle T
+     - not counted
+   * - ``carrier_sense`` written in the window
+     - the value of cycle T - 1 decides

@@ -382,3 +382,222 @@ timing model is written in a session that has only its own corner loaded,
 from ``constraints/views.sdc``, which holds the clocks, the functional case
 analysis and the crossings but no port driver, load or budget, since those
 belong to the chip. The SPEF comes from the kit's extraction rules.
+
+Engineering changes
+-------------------
+
+Two functional changes follow the freeze, each made by a script on the routed
+database and proved equivalent to the RTL with the change. ECO A (the preamble
+hold, revision A) applies to the base, and ECO B (carrier-sense CCA,
+revision B) to the result of ECO A. Both behaviours are specified in the
+interface description, section Revisions, and modelled with a revision
+argument in ``model/alloc_model.py`` and ``model/cca_model.py``. The macros,
+pins, clock tree and placement of the untouched instances stay as routed. Each
+ECO may add cells and move at most 300 existing instances, and its new flops
+join existing clock leaves and scan chains.
+
+ECO A: preamble hold
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - change
+   * - ``slice_allocator``
+     - New register ``held[3:0]``, cleared by ``rst_n``. ``fresh[k] = slice_preamble[k] & ~slice_retune[k]``
+       and ``protect[k] = held[k] | fresh[k]``. The broadcast candidate becomes
+       ``victim_bc[k] = free_after_uc[k] & ~protect[k]``, and ``u_victim_bc`` no longer sees the
+       same candidates as ``u_free_after_uc``. The next hold is the AND of ``fresh[k]``, ``~take[k]``
+       and the OR of the three D inputs of ``slice_uses[k]``, and the register leaves the allocator as
+       ``slice_held``.
+   * - ``config_registers``
+     - New input ``slice_held``, read as bit 14 of ``SLICE_STATE``.
+   * - ``wisun_bb``
+     - ``slice_held`` from the allocator to the register file.
+
+The new term of the allocator's loop is ``protect`` in the broadcast
+candidate. It comes from registers only (``held``, ``slice_retune`` and the
+slices' ``preamble_seen``), so it is worked out beside the channel compare, as
+the other candidates are, and adds two gate levels (``fresh``, then the merge
+into the candidate) ahead of the unchanged victim choice. The next hold adds
+two levels (an OR3 and an AND3) after the D inputs of ``slice_uses``, which
+are endpoints of the loop already. The commit stays one cycle.
+
+At the slow corner a level costs 0.15 to 0.25 ns with its wire, so either path
+grows by about 0.5 ns. The routed base keeps +2.734 ns into the allocator's
+registers (``slice_channel[29]`` to ``rejected``) and +2.352 ns out of them
+(``slice_uses[2]`` to the energy sum of slice 0), against a floor of 1.25 ns.
+That leaves 1.48 ns for the new term on the way in and 1.10 ns on the way out.
+The reports come from the framers' ``preamble_seen`` registers, 130 to 200 um
+east of the allocator's registers, and the new ``held`` output reaches
+``cfg_rdata[14]`` at the west edge of the allocator's box through a 4-to-1
+select.
+
+In the base, ``u_victim_bc`` and ``u_free_after_uc`` pick the lowest index
+from the same candidates, and synthesis may have merged them. The ECO must
+therefore build the broadcast choice anew from the new candidates and must not
+gate the shared candidate nets, which would change unicast moves too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO A logic
+     - gates
+   * - ``fresh``, four slices
+     - 4
+   * - protected broadcast candidates, four slices
+     - 8
+   * - broadcast victim choice (quiet pick, lowest pick, select)
+     - about 20
+   * - next hold, four slices
+     - 8
+   * - ``SLICE_STATE.held`` read term
+     - 4
+   * - total, against the budget of about 60 gates and a flop per slice
+     - about 44 gates and 4 flops, near 700 um2
+
+ECO B: carrier-sense CCA
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - change
+   * - ``config_registers``
+     - ``settings.cca_carrier_sense`` written from bit 16 of ``CCA_CTRL`` with the existing write
+       decode of the threshold, read back in bit 16, and passed on in ``config_bb`` instead of 0.
+       Reset 0.
+   * - ``cca_decision``
+     - New inputs ``receiving``, ``cca_flag`` (``slice_uses[k][USE_CCA]``) and ``retune``. New register
+       ``heard[3:0]``, cleared by ``rst_n``. ``carrier[k] = (preamble_seen[k] | receiving[k]) & ~retune[k]``,
+       ``seen[k] = heard[k] | carrier[k]``, next ``heard[k] = cca_flag[k] & seen[k]``, next
+       ``busy[k] = (energy[k] > threshold) & (seen[k] | ~carrier_sense)``.
+   * - ``wisun_bb``
+     - ``slice_receiving``, the CCA flags and ``slice_retune`` to ``cca_decision``.
+
+The reserved bit has no register in the routed base, since synthesis removed
+``settings.cca_carrier_sense`` as a constant, and bit 16 of the read data is
+0 for ``CCA_CTRL``. ECO B therefore adds a flop and its write select in
+``config_registers`` next to the threshold's flops (``settings[41]`` to
+``settings[56]``, which lie inside the allocator's box), and an AND-OR term in
+front of ``cfg_rdata[16]``. The busy registers gain one level after the
+16-bit compare. Their slack is not recorded for the base, so the ECO run
+reports it before and after the change. The record's paths are short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO B logic
+     - gates
+   * - ``carrier``, four slices
+     - 8
+   * - next ``heard``, four slices
+     - 8
+   * - busy with the select, four slices and one inverter
+     - 9
+   * - ``CCA_CTRL`` bit 16 write select and read term
+     - 3 to 6
+   * - total, against the budget of about 40 gates
+     - about 30 gates and 5 flops, near 620 um2
+
+The budget names no flop for ECO B. The four record flops are needed because
+a preamble seen early in the window ends before the result is taken, and the
+fifth is the register bit.
+
+Physical plan
+~~~~~~~~~~~~~
+
+Each script starts from the routed database of the revision before it and
+ends with a routed, extracted database and a netlist, in this order:
+
+1. Take out the fill cells in the boxes around the changed logic. Fill cells
+   are put back at the end and do not count as moved instances.
+2. Add the new cells and connect them as the changed RTL does, and name each
+   new register as synthesis names the RTL register, so that the equivalence
+   check pairs the registers by name.
+3. Place the new cells in free rows next to the cells they connect to, with
+   every existing instance locked. ECO A's cells go near the use-flag
+   registers of the allocator (about x 1,490 to 1,560 um, y 650 to 700 um),
+   ECO B's record and busy cells inside the box of ``cca_decision``'s
+   registers, and its register bit near the threshold's flops. Free row area
+   is 110,494 um2 around ``slice_allocator`` and 6,990 um2 around
+   ``cca_decision``, more than ten times the need of either ECO.
+4. Move existing instances only where a new cell finds no site. The script
+   counts every instance whose location or orientation differs from the
+   starting database, fill excepted, and stops when the count exceeds 300.
+5. Join each new flop to an existing clock leaf. The tree was built in
+   clusters of 8, and the kit's fanout limit of 8 binds clock nets, so a leaf
+   takes a new flop only while it has 7 sinks or fewer. The leaf must come
+   straight from ``clk_bb`` without a clock gate, since a slice's gated leaf
+   stops with the slice. The routed base has 140 leaf nets whose drivers lie
+   within 50 um of ``slice_allocator``'s cells, with 187 free sink slots, and
+   23 near ``cca_decision``, with 50. Near ``cca_decision`` most of these are
+   the slices' gated leaves, but its own leaf (``clknet_leaf_184_clk_bb``)
+   drives three of its four registers and has 5 free slots for the four
+   record flops.
+6. Insert each new flop into a scan chain between two neighbouring flops of
+   that chain, never at an end, and write the new lengths into
+   ``scan_chains.rpt``. The checks of the routed layout keep the chains of
+   ``clk_bb`` within one flop of each other, and the scan shift derives the
+   lengths as an equal split of the ``clk_bb`` flops. ECO A (9,591 to 9,595
+   flops) must therefore add one flop each to chains 1, 2, 4 and 5, and ECO B
+   (to 9,600) one each to chains 0, 2, 3, 4 and 6. The allocator's registers
+   lie in chains 3, 4 and 5 and those of ``cca_decision`` in 3 and 4, so up to
+   three scan connections per ECO run to another strip, the longest about
+   550 um. The 40 ns shift period carries them.
+7. Route the touched nets incrementally. These are the new nets and every
+   net that gained or lost a pin (the reports, ``slice_retune``, the use
+   flags' D inputs, the read data bits, the write decode, the joined clock
+   leaves and the scan connections). No other clock net is routed again.
+8. Time the result at every corner and repair setup and hold with the placed
+   cells locked, as the ``route_eco`` stage does. Hold needs care at the
+   joined leaves, because a new sink adds some latency to its leaf and the
+   base keeps only +0.038 ns of hold at the fast corner.
+9. Prove the netlist of the result equal to the RTL of its revision, with the
+   scan outputs removed and ``scan_en`` held at 0, by the equivalence check
+   that ``make equiv`` runs. Then run the project's own checks of the layout
+   and the sign-off command again, with benches for the revision.
+
+The benches change with the revisions. The allocator's unit bench reads the
+hold as a 17th field of the vectors that ``model/alloc_model.py --revision A``
+writes, the ring unit bench takes bit 16 of ``CCA_CTRL`` as RW in revision B,
+and ``cca_decision`` gets vectors from ``model/cca_model.py``.
+
+Cases the plan must survive
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what must hold
+     - checked by
+   * - one-cycle loop with the protection term
+     - at least 1.25 ns of slow setup slack into and out of the allocator's registers, ``held`` included, and one commit a cycle
+     - the allowance check of ``make check-eco-room`` on the ECO database, the bench's ``ALLOC_STAT.commit_cycles``
+   * - hold against the use flags
+     - a broadcast result reuses a held slice on its channel, the hold ends at the edge that clears the last flag, a unicast move retunes the held slice, and no hold is taken from the report of a retune cycle
+     - ``model/alloc_model.py --revision A``, the allocator's unit bench on its vectors
+   * - hold against a CCA in progress
+     - a broadcast result never preempts a slice with the CCA flag, a CCA may preempt a held slice and ends its hold, and a CCA that reuses a held slice keeps the hold and, in revision B, counts its report from cycle C + 1
+     - both models, the allocator's unit bench
+   * - carrier-sense window against a retune
+     - the retune cycle after the commit is left out, a reused slice counts from cycle C + 1, and a record never outlives its CCA flag
+     - ``model/cca_model.py --revision B``
+   * - a reset in the middle of a hold or a window
+     - ``rst_bb_n`` clears ``held``, ``heard`` and ``carrier_sense`` at once, and ``rst_ring_n`` leaves them
+     - the four-state reset check and the bench's reset runs on the changed RTL
+   * - clock leaves joined
+     - at most 8 sinks a leaf, no new flop behind a clock gate, clock slew and skew within the limits, no hold miss at the fast corner
+     - the sign-off clock, electrical and slack checks
+   * - scan chains joined
+     - chain lengths as derived (1,370 and 1,371 after ECO A, 1,371 and 1,372 after ECO B), every flop in a chain, the shift from X through every chain
+     - ``make check-final``, ``make scan-shift``
+   * - 300 moved instances
+     - the script's count against its starting database, fill excepted
+     - the script's report, stopping above 300
+   * - equivalence
+     - every output and register next state equal to the RTL of the revision, and with ``carrier_sense`` at 0 the CCA decision equal to the base's
+     - the equivalence check and the sign-off's RTL check

@@ -11,12 +11,17 @@ USE_CCA = 2
 
 N_SLICES = 4
 
+# base, base with the preamble hold (A), and A with carrier-sense CCA (B)
+REVISIONS = ("base", "A", "B")
+
 
 class Allocator:
     """Slice states and the registered outputs of slice_allocator."""
 
-    def __init__(self, n_slices=N_SLICES):
+    def __init__(self, n_slices=N_SLICES, revision="base"):
         self.n = n_slices
+        self.revision = revision
+        self.held = [0] * n_slices
         self.channel = [0] * n_slices
         self.uses = [0] * n_slices
         self.retune = [0] * n_slices
@@ -27,6 +32,16 @@ class Allocator:
         self.rejects = 0
         self.committed = 0
         self.rejected = 0
+
+    def reset(self):
+        self.__init__(self.n, self.revision)
+
+    def holds(self):
+        return self.revision != "base"
+
+    def protected(self, k, preamble):
+        """A broadcast result may not preempt this slice (revision A on)."""
+        return bool(self.held[k]) or (bool(preamble[k]) and not self.retune[k])
 
     def choose(self, use, channel, receiving, preamble):
         """Return (slices that match, slice that takes the channel or None)."""
@@ -50,6 +65,8 @@ class Allocator:
         blocking = {USE_UC: 0b111, USE_BC: 0b110, USE_CCA: 0b100}.get(use, 0b111)
         victims = [k for k in range(self.n)
                    if not receiving[k] and (self.uses[k] & blocking) == 0]
+        if use == USE_BC and self.holds():
+            victims = [k for k in victims if not self.protected(k, preamble)]
         quiet = [k for k in victims if not preamble[k]]
         if quiet:
             return [], quiet[0]
@@ -86,6 +103,7 @@ class Allocator:
         self.committed = int(bool(granted))
         self.rejected = int(bool(res_valid) and not granted)
 
+        held = [0] * self.n
         for k in range(self.n):
             if k == take:
                 self.channel[k] = res_channel
@@ -94,7 +112,12 @@ class Allocator:
                 self.uses[k] = (self.uses[k] & ~clear) | flag
             else:
                 self.uses[k] &= ~clear
+
+            # The report in the first cycle after a retune still comes from the old channel, so it sets no hold.
+            if self.holds():
+                held[k] = int(bool(preamble[k]) and not self.retune[k] and k != take and self.uses[k] != 0)
             self.retune[k] = int(k == take)
+        self.held = held
 
         self.cca_valid = int(bool(res_valid) and res_use == USE_CCA)
         self.cca_ok = int(bool(granted))
@@ -109,6 +132,9 @@ class Allocator:
             uses |= self.uses[k] << (3 * k)
             retune |= self.retune[k] << k
         return channels, uses, retune
+
+    def held_bits(self):
+        return bits(self.held)
 
 
 def bits(values):
@@ -147,13 +173,13 @@ def idle(model, receiving=None, bc_release=0, cca_release=0, stat_clear=0):
     model.step(0, 0, 0, bc_release, cca_release, receiving, [0] * model.n, stat_clear)
 
 
-def run_self_test():
+def run_self_test(revision="base"):
     test = SelfTest()
     a, b, c, d, e = (channel(0, 3), channel(1, 3), channel(0, 40), channel(2, 7), channel(3, 255))
 
     # free slice: the lowest index takes the channel
     print("free slice")
-    m = Allocator()
+    m = Allocator(revision=revision)
     result(m, USE_UC, a)
     test.check("free takes slice 0", m.channel[0] == a and m.uses[0] == 1 and m.retune[0] == 1)
     result(m, USE_BC, b)
@@ -170,13 +196,13 @@ def run_self_test():
 
     # a frame in progress keeps a slice busy with no flags
     print("frame in progress")
-    m = Allocator()
+    m = Allocator(revision=revision)
     result(m, USE_BC, a)
     idle(m, bc_release=1)
     test.check("bc release clears", m.uses[0] == 0)
     result(m, USE_CCA, a, receiving=[1, 0, 0, 0])
     test.check("receiving slice reused", m.uses[0] == 4 and m.retune == [0, 0, 0, 0])
-    m = Allocator()
+    m = Allocator(revision=revision)
     result(m, USE_BC, a)
     idle(m, bc_release=1)
     result(m, USE_CCA, a)
@@ -184,7 +210,7 @@ def run_self_test():
 
     # unicast move
     print("unicast move")
-    m = Allocator()
+    m = Allocator(revision=revision)
     result(m, USE_BC, a)
     result(m, USE_UC, b)
     result(m, USE_UC, b)
@@ -199,7 +225,7 @@ def run_self_test():
 
     # broadcast and CCA release
     print("releases")
-    m = Allocator()
+    m = Allocator(revision=revision)
     result(m, USE_BC, a)
     result(m, USE_CCA, a)
     result(m, USE_BC, b)
@@ -212,7 +238,7 @@ def run_self_test():
 
     # preemption priority
     print("preemption")
-    m = Allocator()
+    m = Allocator(revision=revision)
     for ch, use in ((a, USE_UC), (b, USE_BC), (c, USE_BC), (d, USE_BC)):
         result(m, use, ch)
     result(m, USE_BC, e)
@@ -222,7 +248,7 @@ def run_self_test():
     result(m, USE_CCA, a, preamble=[1, 1, 0, 1])
     test.check("cca preempts a slice without preamble", m.channel[2] == a and m.uses[2] == 4 and m.retune[2] == 1)
     test.check("preempted slice loses its flags", m.uses[2] == 4)
-    m = Allocator()
+    m = Allocator(revision=revision)
     for ch, use in ((a, USE_BC), (b, USE_BC), (c, USE_BC), (d, USE_BC)):
         result(m, use, ch)
     result(m, USE_CCA, e, preamble=[1, 1, 1, 1])
@@ -230,7 +256,7 @@ def run_self_test():
     result(m, USE_CCA, a, receiving=[0, 1, 0, 0], preamble=[0, 0, 1, 0])
     test.check("no preemption of a frame in progress", m.channel[1] == b and m.channel[3] == a)
     test.check("cca over a slice with a cca flag never", m.channel[0] == e and m.uses[0] == 4)
-    m = Allocator()
+    m = Allocator(revision=revision)
     for ch, use in ((a, USE_UC), (b, USE_CCA), (c, USE_CCA), (d, USE_CCA)):
         result(m, use, ch)
     result(m, USE_UC, e, receiving=[1, 0, 0, 0])
@@ -241,7 +267,7 @@ def run_self_test():
 
     # rejection and statistics
     print("rejection")
-    m = Allocator()
+    m = Allocator(revision=revision)
     for ch in (a, b, c, d):
         result(m, USE_CCA, ch)
     idle(m)
@@ -265,30 +291,124 @@ def run_self_test():
     rng = random.Random(7)
     never_retuned = True
     one_per_channel = True
+    hold_kept = True
+    held_with_flag = True
     for _ in range(20):
-        gen = Generator(rng)
+        gen = Generator(rng, revision)
         for _ in range(2000):
             before = list(gen.model.uses)
-            gen.cycle()
+            protected = [gen.model.protected(k, gen.preamble) for k in range(N_SLICES)]
+            inputs = gen.cycle()
             for k in range(N_SLICES):
                 if gen.model.retune[k] and before[k] & (1 << USE_CCA):
                     never_retuned = False
+                preempted = gen.model.retune[k] and (before[k] or inputs[5] >> k & 1)
+                if inputs[0] and inputs[1] == USE_BC and preempted and protected[k]:
+                    hold_kept = False
+                if gen.model.held[k] and not gen.model.uses[k]:
+                    held_with_flag = False
             busy = [k for k in range(N_SLICES) if gen.model.uses[k] or gen.receiving[k]]
             channels = [gen.model.channel[k] for k in busy]
             if len(channels) != len(set(channels)):
                 one_per_channel = False
     test.check("cca slice never retuned", never_retuned)
     test.check("one busy slice per channel", one_per_channel)
+    if revision != "base":
+        test.check("bc never preempts a protected slice", hold_kept)
+        test.check("a held slice keeps a flag", held_with_flag)
+        run_hold_test(test, revision)
 
     return test.report()
+
+
+def report(model, preamble, bc_release=0, cca_release=0):
+    model.step(0, 0, 0, bc_release, cca_release, [0] * model.n, preamble, 0)
+
+
+def run_hold_test(test, revision):
+    a, b, c, d, e, f = (channel(0, 3), channel(1, 3), channel(0, 40), channel(2, 7), channel(3, 255),
+                        channel(1, 99))
+
+    # slice 0 listens on unicast alone, slices 1 to 3 carry a CCA flag each
+    def crowded(rev=revision):
+        m = Allocator(revision=rev)
+        for ch, use in ((a, USE_UC), (b, USE_CCA), (c, USE_CCA), (d, USE_CCA)):
+            result(m, use, ch)
+        return m
+
+    print("preamble hold")
+    m = crowded("base")
+    result(m, USE_BC, e, preamble=[1, 0, 0, 0])
+    test.check("the base preempts a slice in its SFD search", m.channel[0] == e and m.retune[0] == 1)
+    m = crowded()
+    result(m, USE_BC, e)
+    test.check("bc preempts a uc slice without a report", m.channel[0] == e and m.uses[0] == 2)
+
+    # set and clear
+    m = crowded()
+    result(m, USE_BC, e, preamble=[1, 0, 0, 0])
+    test.check("first cycle of the report protects", m.rejected == 1 and m.channel[0] == a and m.uses[0] == 1)
+    test.check("held after the first report", m.held == [1, 0, 0, 0])
+    report(m, [1, 0, 0, 0])
+    test.check("held while the report lasts", m.held == [1, 0, 0, 0])
+    result(m, USE_BC, e)
+    test.check("held in the cycle the report ends", m.rejected == 1 and m.channel[0] == a)
+    test.check("hold ends a cycle after the report", m.held == [0, 0, 0, 0])
+    result(m, USE_BC, e)
+    test.check("bc preempts once the hold ended", m.channel[0] == e and m.retune[0] == 1)
+    idle(m)
+    test.check("held rejects counted", m.rejects == 2)
+
+    # reuse on the held channel
+    m = crowded()
+    report(m, [1, 0, 0, 0])
+    result(m, USE_BC, a, preamble=[1, 0, 0, 0])
+    test.check("bc reuses a held slice", m.uses[0] == 0b011 and m.retune == [0, 0, 0, 0] and m.held[0] == 1)
+
+    # end of the listen and retunes
+    m = crowded()
+    report(m, [1, 0, 0, 0])
+    result(m, USE_UC, f, preamble=[1, 0, 0, 0])
+    test.check("a unicast move ends the hold", m.channel[0] == f and m.retune[0] == 1 and m.held[0] == 0)
+    result(m, USE_BC, e, preamble=[1, 0, 0, 0])
+    test.check("a report in the retune cycle does not protect", m.channel[0] == e and m.retune[0] == 1)
+    test.check("nor does it set the hold", m.held[0] == 0)
+    m = Allocator(revision=revision)
+    result(m, USE_BC, a)
+    report(m, [1, 0, 0, 0])
+    test.check("no hold in the retune cycle", m.held[0] == 0)
+    report(m, [1, 0, 0, 0])
+    test.check("a broadcast slice is held too", m.held[0] == 1)
+    report(m, [1, 0, 0, 0], bc_release=1)
+    test.check("the end of the dwell ends the hold", m.uses[0] == 0 and m.held[0] == 0)
+
+    # other uses
+    m = Allocator(revision=revision)
+    for ch, use in ((a, USE_UC), (b, USE_BC), (c, USE_BC), (d, USE_BC)):
+        result(m, use, ch)
+    report(m, [1, 1, 1, 1])
+    result(m, USE_CCA, e, preamble=[1, 1, 1, 1])
+    test.check("cca preempts a held slice", m.channel[0] == e and m.uses[0] == 4 and m.held == [0, 1, 1, 1])
+    m = crowded()
+    report(m, [1, 0, 0, 0])
+    result(m, USE_CCA, a, preamble=[1, 0, 0, 0], cca_release=1)
+    test.check("cca reuses a held slice and keeps the hold",
+               m.uses[0] == 0b101 and m.retune[0] == 0 and m.held[0] == 1)
+    m = Allocator(revision=revision)
+    result(m, USE_UC, a)
+    report(m, [1, 0, 0, 0])
+    result(m, USE_BC, e, preamble=[1, 0, 0, 0])
+    test.check("bc takes a free slice beside a held one", m.channel[1] == e and m.held == [1, 0, 0, 0])
+    m.reset()
+    test.check("reset clears the hold", m.held == [0, 0, 0, 0] and m.uses == [0, 0, 0, 0])
 
 
 class Generator:
     """Random but plausible allocator inputs: frames only start on slices in use."""
 
-    def __init__(self, rng):
+    def __init__(self, rng, revision="base"):
         self.rng = rng
-        self.model = Allocator()
+        self.model = Allocator(revision=revision)
         self.receiving = [0] * N_SLICES
         self.preamble = [0] * N_SLICES
         self.pool = [channel(rng.randrange(4), rng.randrange(256)) for _ in range(8)]
@@ -313,7 +433,9 @@ class Generator:
         for k in range(N_SLICES):
             if m.retune[k]:
                 self.receiving[k] = 0
-                self.preamble[k] = 0
+                # From revision A on the slice reports its old channel for one more cycle, as the framer does.
+                if not m.holds():
+                    self.preamble[k] = 0
             elif self.receiving[k]:
                 self.receiving[k] = int(rng.random() > 0.1)
             elif m.uses[k]:
@@ -324,9 +446,9 @@ class Generator:
         return inputs
 
 
-def write_vectors(path, seed, cycles, command):
+def write_vectors(path, seed, cycles, command, revision="base"):
     rng = random.Random(seed)
-    gen = Generator(rng)
+    gen = Generator(rng, revision)
     with open(path, "w") as out:
         out.write(f"# generated by: {command}\n")
         for _ in range(cycles):
@@ -336,6 +458,8 @@ def write_vectors(path, seed, cycles, command):
             fields = [f"{v:x}" for v in inputs]
             fields += [f"{channels:010x}", f"{uses:03x}", f"{retune:x}", f"{m.cca_valid:x}",
                        f"{m.cca_ok:x}", f"{m.cca_slice:x}", f"{m.commit_cycles:x}", f"{m.rejects:02x}"]
+            if m.holds():
+                fields.append(f"{m.held_bits():x}")
             out.write(" ".join(fields) + "\n")
     print(f"wrote {cycles} vectors to {path}")
 
@@ -345,12 +469,15 @@ def main():
     parser.add_argument("--vectors", help="write random vectors to this file")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cycles", type=int, default=4000)
+    parser.add_argument("--revision", choices=REVISIONS, default="base")
     args = parser.parse_args()
     if args.vectors:
         command = f"python3 model/alloc_model.py --vectors {args.vectors} --seed {args.seed} --cycles {args.cycles}"
-        write_vectors(args.vectors, args.seed, args.cycles, command)
+        if args.revision != "base":
+            command += f" --revision {args.revision}"
+        write_vectors(args.vectors, args.seed, args.cycles, command, args.revision)
         return 0
-    return 0 if run_self_test() else 1
+    return 0 if run_self_test(args.revision) else 1
 
 
 if __name__ == "__main__":
