@@ -16,6 +16,7 @@ include tests/unit/units.mk
 include tests/scan/scan.mk
 include tests/reset/reset.mk
 include flow/backend.mk
+include flow/eco.mk
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk $(SDC_FILES)
 

@@ -111,3 +111,21 @@ proc report_stage {stage} {
   report_design_area
   sta::redirect_file_end
 }
+
+# Record each net's pins with the masters and places of their cells
+proc net_signatures {} {
+  set result [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set result [$net getName] [lsort $terms]
+  }
+  return $result
+}

@@ -25,24 +25,6 @@ if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
   exit
 }
 
-# Record each net's pins with the masters and places of their cells
-proc net_signatures {} {
-  set result [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set terms {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend terms [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    dict set result [$net getName] [lsort $terms]
-  }
-  return $result
-}
-
 # Repair the misses with the unchanged cells held in place
 set before [net_signatures]
 set held {}

@@ -1,0 +1,91 @@
+# Functional ECOs of wisun_bb on the routed database
+# Each revision patches a copy of the sources, synthesizes it, takes the netlist difference against the
+# database it starts from, and applies that difference as a script. rtl/ and tb/ stay as frozen.
+
+ECO_REVISIONS := eco_a eco_b
+
+ECO_PATCHES_eco_a := eco/eco_a.patch
+ECO_PATCHES_eco_b := eco/eco_a.patch eco/eco_b.patch
+
+# Folder of the database each revision starts from
+ECO_START_eco_a := $(B)
+ECO_START_eco_b := $(BUILD)/eco_a
+
+ECO_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) $(wildcard tests/cases/*) design.json \
+  doc/interface.rst
+ECO_LIBS := $(CELL_LIB) $(SRAM_LIBS)
+
+.PHONY: $(ECO_REVISIONS) $(addsuffix -src,$(ECO_REVISIONS)) $(addsuffix -synth,$(ECO_REVISIONS)) \
+  $(addsuffix -equiv,$(ECO_REVISIONS)) $(addsuffix -gds,$(ECO_REVISIONS))
+
+# $(1) revision
+define eco_rules
+$(1)-src: $(BUILD)/$(1)/design.json
+$(1)-synth: $(BUILD)/$(1)/synth.v
+$(1): $(BUILD)/$(1)/final.odb
+$(1)-gds: $(BUILD)/$(1)/final.gds
+
+$(BUILD)/$(1):
+	@mkdir -p $$@
+
+# Patched copy of the sources
+$(BUILD)/$(1)/src.inputs: $(ECO_SOURCES) $(ECO_PATCHES_$(1)) scripts/eco_design.py FORCE | $(BUILD)/$(1)
+	$$(stamp)
+
+$(BUILD)/$(1)/design.json: $(BUILD)/$(1)/src.inputs
+	@echo "sources of $(1)"
+	@rm -rf $(BUILD)/$(1)/src && mkdir -p $(BUILD)/$(1)/src
+	@cp -r rtl tb model tests doc design.json $(BUILD)/$(1)/src/
+	@for patch in $(ECO_PATCHES_$(1)); do \
+	  echo "apply $$$$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(BUILD)/$(1)/src < $$$$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(BUILD)/$(1)/src -o $$@
+
+# Synthesis of the patched RTL, with the base's script and constraints
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/design.json $(SDC_FILES) tools/synth.tcl tools/tools.mk
+	@echo "synthesis of $(1)"
+	@rm -rf $(BUILD)/$(1)/stages
+	$$(call synth_run,$(BUILD)/$(1),$(SDC),$$(addprefix $(BUILD)/$(1)/src/,$(RTL_FILES)))
+
+# Difference of the patched netlist against the database's own netlist
+$(BUILD)/$(1)/change.tcl: $(BUILD)/$(1)/synth.v $(ECO_START_$(1))/final.v scripts/eco_diff.py
+	@echo "netlist difference of $(1)"
+	$(PINNED) python3 scripts/eco_diff.py --base $(ECO_START_$(1))/final.v --changed $(BUILD)/$(1)/synth.v \
+	  $(foreach l,$(ECO_LIBS),--liberty $(l)) --inserted 'scan_out*' --tag $(1) --out $$@ > $(BUILD)/$(1)/eco_diff.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/eco_diff.log; exit 1; }
+	@grep -E 'endpoints|new gates|new register' $(BUILD)/$(1)/eco_diff.log
+
+$(BUILD)/$(1)/eco_start.odb: $(ECO_START_$(1))/final.odb | $(BUILD)/$(1)
+	cp $$< $$@
+
+# The change on the routed database, routed, repaired and filled
+$(BUILD)/$(1)/final.odb: private B := $(BUILD)/$(1)
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/change.tcl $(BUILD)/$(1)/eco_start.odb flow/$(1).tcl flow/eco.tcl \
+  flow/eco_change.tcl $$(BACKEND_COMMON)
+	@echo "ECO $(1) on the routed database"
+	$$(call start_clock,$(1))
+	ECO_CHANGE=$(BUILD)/$(1)/change.tcl $$(call pnr_run,flow/$(1).tcl,$(BUILD)/$(1)/eco.log)
+	$$(call stop_clock,$(1))
+	@grep '^eco' $(BUILD)/$(1)/eco.log
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb ;
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/merge_gds.py
+	@echo "stream $(1) to GDS"
+	$(PINNED) $(PYTHON_EXE) scripts/merge_gds.py --def $$< --top $(DESIGN) \
+	  --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+	  $(foreach f,$(LEF_FILES),--lef $(f)) $(foreach f,$(GDS_FILES),--gds $(f)) \
+	  -o $$@ > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+	@tail -3 $(BUILD)/$(1)/gds.log
+
+# Equivalence of the changed database's netlist with the patched RTL
+$(1)-equiv: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/synth.v
+	@rm -rf $$(realpath $(BUILD)/$(1))/equiv && mkdir -p $$(realpath $(BUILD)/$(1))/equiv/in
+	cp $(BUILD)/$(1)/ref.v $(BUILD)/$(1)/ref.v.boxes $$(realpath $(BUILD)/$(1))/equiv/in/
+	cp -r $(BUILD)/$(1)/stages $$(realpath $(BUILD)/$(1))/equiv/in/stages
+	python3 scripts/remove_ports.py $(BUILD)/$(1)/final.v $$(realpath $(BUILD)/$(1))/equiv/in/scan.v scan_out
+	$$(call equiv_run,$$(realpath $(BUILD)/$(1))/equiv)
+endef
+
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_rules,$(revision))))

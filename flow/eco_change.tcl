@@ -1,0 +1,84 @@
+# Functional change on the routed database, from the netlist difference in ECO_CHANGE
+
+source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] eco.tcl]
+
+set ::clock_tree_built 1
+open_stage_corners eco_start
+set_sram_hold_margin
+
+# Take the fill out and note every cell's place and every net's pins
+remove_fillers
+set places_before [cell_places]
+set nets_before   [net_signatures]
+set cells_before  [dict size $places_before]
+global_route -start_incremental
+
+# Add the new logic, join the new flops to clock leaves and scan chains, and remove the old cones
+set ::eco_ties 0
+set ::eco_removed_cells {}
+source $::env(ECO_CHANGE)
+puts "eco: [apply_change $eco_cells $eco_rewires] cells added from [file tail $::env(ECO_CHANGE)], [llength $eco_rewires] endpoints connected again"
+join_scan_chains
+puts "eco: [sweep_dead_logic] cells of the old cones removed"
+global_connect
+
+# Place the new cells in free rows, every other cell held
+place_new_cells
+puts "eco: [count_moved $places_before] existing cells moved"
+
+# Route the changed nets again
+puts "eco: [unroute_changed_nets $nets_before] nets to route again"
+global_route -end_incremental
+route_detailed eco_route
+save_stage eco_route
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_corners eco_route
+
+# Repair setup and hold where the change missed, and route the repaired nets again
+set setup_slack [expr {1e9 * [sta::worst_slack_cmd max]}]
+set hold_slack  [expr {1e9 * [sta::worst_slack_cmd min]}]
+puts [format "eco: worst setup %.3f ns, worst hold %.3f ns after routing" $setup_slack $hold_slack]
+if {$setup_slack < 0 || $hold_slack < 0} {
+  set nets_before_repair [net_signatures]
+  set cells_before_repair [cell_places]
+  global_route -start_incremental
+  repair_timing -setup -max_utilization $max_utilization
+  repair_timing -hold -hold_margin 0.0 -max_utilization $max_utilization
+  set ::eco_new_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $cells_before_repair [$inst getName]]} {
+      lappend ::eco_new_cells $inst
+    }
+  }
+  place_new_cells
+  puts "eco: [llength $::eco_new_cells] repair cells, [unroute_changed_nets $nets_before_repair] nets to route again"
+  global_route -end_incremental
+  route_detailed eco_repair
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  report_corners eco_repair
+}
+
+# Count what the change did to the start
+set places_after [cell_places]
+set added 0
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name]} {
+    incr added
+  }
+}
+set removed 0
+dict for {name place} $places_before {
+  if {![dict exists $places_after $name]} {
+    incr removed
+  }
+}
+puts "eco: $added cells added, $removed removed, [count_moved $places_before] moved, against the start without fill"
+
+# Fill the rows again
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+report_stage final
+save_stage final
+write_verilog -remove_cells $fill_cells $out_dir/final.v
