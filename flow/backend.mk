@@ -86,11 +86,26 @@ check-eco-room-bad: $(B)/final.odb flow/check_eco_room.tcl tests/cases/eco_room_
 own-checks: check-final check-gds-layers check-gds-layers-bad check-eco-room check-eco-room-bad \
   scan-shift scan-shift-bad reset-x reset-x-bad
 
-# Full sign-off run on the finished layout, after the project's own checks
-# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv.
+# Full sign-off runs of the base and both revisions, side by side on their own cores, after the project's
+# own checks of each
+# SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
-signoff: own-checks views $(B)/final.def $(B)/final.gds $(B)/synth.v
-	$(PINNED) signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff-full -j $(THREADS) $(SIGNOFF_RECORD)
+SIGNOFF_LEVELS ?= $(DESIGN) $(DESIGN)_eco_a $(DESIGN)_eco_b
+SIGNOFF_LEVEL_JOBS ?= 5
+SIGNOFF_CPUS_$(DESIGN) ?= 0-4
+SIGNOFF_CPUS_$(DESIGN)_eco_a ?= 5-9
+SIGNOFF_CPUS_$(DESIGN)_eco_b ?= 10-14
+
+signoff: own-checks views eco_a-own-checks eco_a-views eco_b-own-checks eco_b-views
+	@$(foreach level,$(SIGNOFF_LEVELS),echo "sign-off of $(level) on cores $(SIGNOFF_CPUS_$(level))"; \
+	  taskset -c $(SIGNOFF_CPUS_$(level)) signoff run signoff/$(level).toml --out $(BUILD)/signoff-$(level) \
+	  -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff-$(level).log 2>&1 & echo $$! > $(BUILD)/signoff-$(level).pid;) \
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  wait $$(cat $(BUILD)/signoff-$$level.pid) || status=1; \
+	  echo "sign-off of $$level: $$(tail -1 $(BUILD)/signoff-$$level.log)"; \
+	done; \
+	exit $$status
 
 # Hand-off views: abstract, a timing model for each corner in a session of its own, parasitics, constraints,
 # netlist and GDS

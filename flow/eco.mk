@@ -15,8 +15,8 @@ ECO_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) $(wildcar
   doc/interface.rst
 ECO_LIBS := $(CELL_LIB) $(SRAM_LIBS)
 
-.PHONY: $(ECO_REVISIONS) $(addsuffix -src,$(ECO_REVISIONS)) $(addsuffix -synth,$(ECO_REVISIONS)) \
-  $(addsuffix -equiv,$(ECO_REVISIONS)) $(addsuffix -gds,$(ECO_REVISIONS))
+ECO_TARGETS := src synth equiv gds check-final check-gds-layers check-eco-room scan-shift reset-x own-checks views
+.PHONY: $(ECO_REVISIONS) $(foreach t,$(ECO_TARGETS),$(addsuffix -$(t),$(ECO_REVISIONS)))
 
 # $(1) revision
 define eco_rules
@@ -86,6 +86,59 @@ $(1)-equiv: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/synth.v
 	cp -r $(BUILD)/$(1)/stages $$(realpath $(BUILD)/$(1))/equiv/in/stages
 	python3 scripts/remove_ports.py $(BUILD)/$(1)/final.v $$(realpath $(BUILD)/$(1))/equiv/in/scan.v scan_out
 	$$(call equiv_run,$$(realpath $(BUILD)/$(1))/equiv)
+
+# Own checks of the revision: floorplan and scan targets, TopMetal2, the ECO allowances, scan shift with the
+# new chain lengths, and the four-state reset check of the patched RTL
+$(1)-check-final: $(BUILD)/$(1)/final.def
+	python3 scripts/check_floorplan.py $$<
+
+$(1)-check-gds-layers: $(BUILD)/$(1)/final.gds
+	$(PINNED) $(PYTHON_EXE) scripts/check_gds_layers.py --gds $$< --top $(DESIGN) --map $(PLATFORM)/sg13g2.map \
+	  --empty $(GDS_EMPTY_LAYERS)
+
+$(1)-check-eco-room: private B := $(BUILD)/$(1)
+$(1)-check-eco-room: $(BUILD)/$(1)/final.odb flow/check_eco_room.tcl
+	(CHECK_STAGE=final $$(call pnr_run,flow/check_eco_room.tcl,$(BUILD)/$(1)/check_eco_room.log)) > /dev/null; \
+	  grep -E '^(PASS|FAIL|check:)' $(BUILD)/$(1)/check_eco_room.log; grep -q '^check: .* 0 failed' $(BUILD)/$(1)/check_eco_room.log
+
+$(BUILD)/$(1)/scan/final.lengths: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.odb tests/scan/chain_lengths.py flow/settings.tcl
+	@mkdir -p $(BUILD)/$(1)/scan
+	@python3 tests/scan/chain_lengths.py $(BUILD)/$(1)/final.v $(BUILD)/$(1)/scan_chains.rpt -o $$@
+
+$(1)-scan-shift: $(BUILD)/$(1)/scan/final.lengths $(SCAN_TB) $(SCAN_MODELS)
+	@$$(call scan_file_list,$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/scan/scan_shift.f)
+	@echo "scan shift of $(BUILD)/$(1)/final.v"
+	@timeout $(SCAN_TIMEOUT_S) $$(call scan_sim_run,$(BUILD)/$(1)/scan/scan_shift.f,scan_shift_tb,$(SCAN_SEED),$$<) \
+	  > $(BUILD)/$(1)/scan/scan_shift.log 2>&1 || { tail -20 $(BUILD)/$(1)/scan/scan_shift.log; echo "scan shift: failed or ran out of time"; exit 1; }
+	@test "$$$$(tail -1 $(BUILD)/$(1)/scan/scan_shift.log)" = "SCAN PASS" || { echo "scan shift: no SCAN PASS"; exit 1; }
+	@test "$$$$(grep -c ': length [0-9]* as expected' $(BUILD)/$(1)/scan/scan_shift.log)" -eq "$$$$(wc -l < $$<)" \
+	  || { echo "scan shift: not every chain was checked"; exit 1; }
+	@grep -E '^chain|^SCAN' $(BUILD)/$(1)/scan/scan_shift.log
+
+$(1)-reset-x: $(BUILD)/$(1)/design.json $(BENCH_SRAMS) tests/reset/reset_x_tb.sv
+	@mkdir -p $(BUILD)/$(1)/reset
+	@printf '%s\n' +define+FUNCTIONAL $(BENCH_SRAMS) $(CELL_MODELS) $$(addprefix $(BUILD)/$(1)/src/,$(RTL_FILES)) \
+	  tests/reset/reset_x_tb.sv > $(BUILD)/$(1)/reset/reset_x.f
+	@echo "reset-x on $(BUILD)/$(1)/src/rtl"
+	@$$(call sim_run,$(BUILD)/$(1)/reset/reset_x.f,reset_x_tb,1) > $(BUILD)/$(1)/reset/reset_x.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/reset/reset_x.log; exit 1; }
+	@test "$$$$(tail -1 $(BUILD)/$(1)/reset/reset_x.log)" = "RESET X PASS" || { echo "reset-x: no RESET X PASS"; exit 1; }
+	@grep -E '^RESET X' $(BUILD)/$(1)/reset/reset_x.log
+
+$(1)-own-checks: $(1)-check-final $(1)-check-gds-layers $(1)-check-eco-room $(1)-scan-shift $(1)-reset-x $(1)-equiv
+
+# Hand-off views of the revision, each corner in a session of its own
+$(BUILD)/$(1)/views/$(DESIGN)_%.lib: private B := $(BUILD)/$(1)
+$(BUILD)/$(1)/views/$(DESIGN)_%.lib: $(BUILD)/$(1)/final.odb flow/handoff.tcl $(VIEW_SDC) constraints/clocks.sdc constraints/crossings.sdc
+	@mkdir -p $(BUILD)/$(1)/views
+	@echo "views of $(1) at the $$* corner"
+	VIEW_CORNER=$$* VIEW_DIR=$(BUILD)/$(1)/views VIEW_SDC=$(VIEW_SDC) $$(call pnr_run,flow/handoff.tcl,$(BUILD)/$(1)/views/handoff_$$*.log)
+	@grep '^handoff:' $(BUILD)/$(1)/views/handoff_$$*.log
+
+$(BUILD)/$(1)/views/$(DESIGN)_fast.lib: | $(BUILD)/$(1)/views/$(DESIGN)_slow.lib
+
+$(1)-views: $(BUILD)/$(1)/views/$(DESIGN)_slow.lib $(BUILD)/$(1)/views/$(DESIGN)_fast.lib $(BUILD)/$(1)/final.gds
+	cp $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_rules,$(revision))))
