@@ -96,7 +96,9 @@ SIGNOFF_CPUS_$(DESIGN) ?= 0-4
 SIGNOFF_CPUS_$(DESIGN)_eco_a ?= 5-9
 SIGNOFF_CPUS_$(DESIGN)_eco_b ?= 10-14
 
-signoff: own-checks views eco_a-own-checks eco_a-views eco_b-own-checks eco_b-views
+SIGNOFF_REVISIONS = $(patsubst $(DESIGN)_%,%,$(filter $(DESIGN)_eco_%,$(SIGNOFF_LEVELS)))
+
+signoff: own-checks views $(foreach r,$(SIGNOFF_REVISIONS),$(r)-own-checks $(r)-views $(r)-gds)
 	@$(foreach level,$(SIGNOFF_LEVELS),echo "sign-off of $(level) on cores $(SIGNOFF_CPUS_$(level))"; \
 	  taskset -c $(SIGNOFF_CPUS_$(level)) signoff run signoff/$(level).toml --out $(BUILD)/signoff-$(level) \
 	  -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff-$(level).log 2>&1 & echo $$! > $(BUILD)/signoff-$(level).pid;) \
