@@ -267,8 +267,10 @@ Timing views
      - parasitics, from the kit's extraction rules
    * - ``wisun_bb.lef``
      - abstract
-   * - ``wisun_bb.sdc``
+   * - ``wisun_bb_func.sdc``
      - constraints of the functional mode
+   * - ``wisun_bb_shift.sdc``
+     - constraints of the scan shift mode
    * - ``wisun_bb.v``
      - routed netlist
    * - ``wisun_bb.gds``
@@ -290,17 +292,16 @@ Timing views
 Each timing model is written in a session of its own, with only its corner's
 libraries loaded, on extracted wires and with the clock trees propagated. The
 parasitics, abstract and constraints are written once, in the slow session.
-The constraints and both timing models are in the functional mode, with
-``scan_en`` and ``test_mode`` at 0. They hold the clocks with their uncertainty
-and derate, and the bounds of the ring bridge's crossings, but no port driver,
-load or delay, since those belong to your top level. No view is written for the
-shift mode.
+Both timing models and ``wisun_bb_func.sdc`` are in the functional mode, with
+``scan_en`` and ``test_mode`` at 0. ``wisun_bb_shift.sdc`` holds the shift mode
+(both clocks at 40 ns, ``scan_en``, ``test_mode`` and both resets at 1) and is
+written in a session of its own. The constraints hold the clocks with their
+uncertainty and derate, and the bounds of the ring bridge's crossings, but no
+port driver, load or delay, since those belong to your top level.
 
 ``make eco_b-views`` writes the views of revision B into
 ``build/eco_b/views``, and builds revision A in ``build/eco_a`` first as its
-starting point. The timing models, parasitics, abstract and constraints have
-the names above, but the netlist and the GDS are copied as ``final.v`` and
-``final.gds``. ``make eco_a-views`` does the same for revision A in
+starting point. The views have the names above. ``make eco_a-views`` does the same for revision A in
 ``build/eco_a/views``. Every revision names its cell and its GDS top cell
 ``wisun_bb``, so put the views of one revision only on your library paths.
 

@@ -115,7 +115,14 @@ VIEWS := $(B)/views
 VIEW_SDC := constraints/views.sdc
 
 .PHONY: views
-views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).gds
+views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).v \
+  $(VIEWS)/$(DESIGN).gds
+
+# Constraints of the shift mode, in a session of their own
+$(VIEWS)/$(DESIGN)_shift.sdc: $(B)/final.odb flow/handoff.tcl constraints/views_shift.sdc constraints/clocks.sdc constraints/crossings.sdc
+	@mkdir -p $(VIEWS)
+	VIEW_MODE=shift VIEW_DIR=$(VIEWS) VIEW_SDC=constraints/views_shift.sdc $(call pnr_run,flow/handoff.tcl,$(VIEWS)/handoff_shift.log)
+	@grep '^handoff:' $(VIEWS)/handoff_shift.log
 
 $(VIEWS)/$(DESIGN)_%.lib: $(B)/final.odb flow/handoff.tcl $(VIEW_SDC) constraints/clocks.sdc constraints/crossings.sdc
 	@mkdir -p $(VIEWS)

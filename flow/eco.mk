@@ -137,8 +137,18 @@ $(BUILD)/$(1)/views/$(DESIGN)_%.lib: $(BUILD)/$(1)/final.odb flow/handoff.tcl $(
 
 $(BUILD)/$(1)/views/$(DESIGN)_fast.lib: | $(BUILD)/$(1)/views/$(DESIGN)_slow.lib
 
-$(1)-views: $(BUILD)/$(1)/views/$(DESIGN)_slow.lib $(BUILD)/$(1)/views/$(DESIGN)_fast.lib $(BUILD)/$(1)/final.gds
-	cp $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/
+$(BUILD)/$(1)/views/$(DESIGN)_shift.sdc: private B := $(BUILD)/$(1)
+$(BUILD)/$(1)/views/$(DESIGN)_shift.sdc: $(BUILD)/$(1)/final.odb flow/handoff.tcl constraints/views_shift.sdc \
+  constraints/clocks.sdc constraints/crossings.sdc
+	@mkdir -p $(BUILD)/$(1)/views
+	VIEW_MODE=shift VIEW_DIR=$(BUILD)/$(1)/views VIEW_SDC=constraints/views_shift.sdc \
+	  $$(call pnr_run,flow/handoff.tcl,$(BUILD)/$(1)/views/handoff_shift.log)
+	@grep '^handoff:' $(BUILD)/$(1)/views/handoff_shift.log
+
+$(1)-views: $(BUILD)/$(1)/views/$(DESIGN)_slow.lib $(BUILD)/$(1)/views/$(DESIGN)_fast.lib \
+  $(BUILD)/$(1)/views/$(DESIGN)_shift.sdc $(BUILD)/$(1)/final.gds
+	cp $(BUILD)/$(1)/final.v $(BUILD)/$(1)/views/$(DESIGN).v
+	cp $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(DESIGN).gds
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_rules,$(revision))))
