@@ -128,3 +128,176 @@ S1 to S5. Runs are those of ``tb/wisun_bb_tb.sv``, selected by ``+test=NAME``.
        result is taken after ``SETTLE`` and a measurement window ``CCA_WINDOW``
        with a 16-bit microsecond range.
      - ``alloc``, ``tx``
+
+Review of the engineering changes
+---------------------------------
+
+The two engineering changes (the Revisions section of the interface
+description and the plan's Engineering changes) were reviewed in the same way
+by a reviewer who had no part in them, with every case worked by hand, cycle
+by cycle. Sn is slice n, C the cycle of the CCA commit and T the cycle in
+which the transmit takes the CCA result. E8 and E9 are readings of the
+customer's text, which the table keeps as ambiguities with the reading that
+the design follows. The unit benches named below run in the patched copies
+of each revision, and the revision bench runs are the top-level runs written
+for revisions A and B from the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - S0 holds the CCA flag, S1 only the unicast flag and reports a
+       preamble, S2 and S3 receive frames without flags. A broadcast result
+       finds no candidate, but a rule-3 term built from the shared candidate
+       nets still sees S1, so the reject is not counted and an empty pick
+       reads as S0, which is retuned in its CCA window.
+     - serious
+     - The OR of the protected candidates ``victim_bc`` enables rule 3 for
+       a broadcast result and feeds ``rejected``. An empty choice loads no
+       slice.
+     - ``alloc_model.py --revision A``, allocator unit bench, revision A
+       bench runs
+   * - E2
+     - ``take[k]`` in the next hold was undefined. Read as every slice the
+       commit chooses, rule 1 included, a broadcast or CCA result that reuses
+       a held slice drops ``held`` for one cycle, and a ``SLICE_STATE`` read
+       in that cycle returns 0.
+     - moderate
+     - ``take[k]`` is the net that loads slice k by rule 2 or 3 and sets
+       ``slice_retune[k]``.
+     - ``alloc_model.py --revision A``, allocator unit bench (``held`` each
+       cycle), revision A bench runs
+   * - E3
+     - A unicast result on the channel of the held unicast slice. Read
+       literally, the flag is cleared first, another slice takes the channel,
+       the frame is lost and two slices listen on one channel.
+     - moderate
+     - Rule 1 is judged on the flags before the unicast clear, as the base
+       RTL does, so the slice keeps its flag and its hold. Specified and
+       modelled.
+     - ``alloc_model.py --revision A``, allocator unit bench
+   * - E4
+     - The protected victim choice rebuilt a quiet pick and a lowest pick
+       behind ``protect``, about 8 levels from ``preamble_seen``, against a
+       text that claimed two.
+     - moderate
+     - ``victim_bc`` is one-hot or empty whenever rule 3 uses it and is the
+       choice itself. The proof and the path budget by name are in the plan.
+     - model's random checks of both statements, allowance check on both
+       ECO databases (ECO sign-off run)
+   * - E5
+     - With ``SETTLE`` and ``CCA_WINDOW`` at 0 the window is empty, but a
+       report on the old channel in C - 1 or C reached the busy flag, and a
+       record could outlive its CCA flag.
+     - moderate
+     - ``busy = cmp & (~carrier_sense | (cca_flag & seen))``. Nothing of
+       cycle C or before counts.
+     - ``cca_model.py --revision B``, ``cca_decision`` unit bench
+   * - E6
+     - New flops in chains of another strip give scan wires of up to 550 um,
+       whose load and shift-mode hold were not planned.
+     - moderate
+     - None to the chain choice, which keeps the equal split that the ECO
+       script computes. The script times and repairs in functional mode
+       only, so the shift-mode timing and the slew of these wires are
+       judged in sign-off.
+     - ``make check-final``, ``make scan-shift``, ECO sign-off run (shift
+       mode, slew and capacitance)
+   * - E7
+     - Four record flops and about 30 gates put ECO B well over the
+       customer's 40 gates, while one CCA at a time needs one record.
+     - moderate
+     - One record flop, so ECO B adds 2 flops (the record and the register
+       bit).
+     - ``cca_model.py --revision B`` (one record against one per slice),
+       ``cca_decision`` unit bench
+   * - E8
+     - The customer's text counts only a preamble seen within the window.
+       A reused slice that receives a frame through the whole window, with
+       its preamble before C, was busy by the specification.
+     - moderate
+     - Ambiguity. The design reads the text literally: a carrier is a
+       preamble report in the window C + 1 to T - 1, and a frame in progress
+       does not count. The window includes ``SETTLE``, since the detector
+       restarts at the retune.
+     - ``cca_model.py --revision B``, ``cca_decision`` unit bench, revision B
+       bench runs
+   * - E9
+     - A broadcast result rejected at the start of a 255 ms dwell is not
+       repeated, so the node does not listen for the rest of the dwell.
+     - moderate
+     - Ambiguity. The reject stays. Keeping the result pending would need 11
+       flops, above the budget of a flag per slice.
+     - ``alloc_model.py --revision A``, allocator unit bench, revision A
+       bench runs
+   * - E10
+     - The length of a report was undefined for a long preamble and for
+       ``sfd_timeout`` at 0, and the two readings protect the slice for
+       40.8 ms or leave it open for 160 us.
+     - moderate
+     - Both specified from the base RTL: the timeout counts from the first
+       bit that breaks the alternation, and at 0 a report lasts one bit.
+     - ``alloc_model.py --revision A`` (a long report, one-bit reports),
+       allocator unit bench, revision A bench runs
+   * - E11
+     - With ``carrier_sense`` at 0 revision B cannot match the base cycle for
+       cycle, because the holds change which slice a CCA reuses.
+     - moderate
+     - Revision B at 0 is compared with revision A.
+     - ``cca_model.py --revision B``, ECO sign-off run
+   * - E12
+     - The allowance rule (twice the estimate) failed against the ECO tables
+       for ``cca_decision``.
+     - minor
+     - The allowance is derived from the ECO figures, with the register bit
+       counted in the allocator's box.
+     - ``make check-eco-room``
+   * - E13
+     - "Every register bit not named behaves as in the base" contradicts the
+       rejects and slice states of revision A.
+     - minor
+     - Reworded as "except for the effects described below".
+     - revision A and B bench runs
+   * - E14
+     - ECO B loads the CCA flag nets, and ``slice_uses[2]`` starts the
+       allocator's worst outgoing path. The allowance check named no
+       database.
+     - minor
+     - The load is budgeted with the ``seen`` gates next to the use flags,
+       and the check runs on both ECO databases.
+     - allowance check on both ECO databases (ECO sign-off run)
+   * - E15
+     - The chain choices rested on 9,591 flops, which did not add up with
+       the first synthesis.
+     - minor
+     - The script reads the chains of its starting database. The current
+       RTL gives 9,744 registers, which are 9,591 on ``clk_bb``, 147 on
+       ``clk_ring`` and 6 first synchronizer stages.
+     - ``make check-final``, ``make scan-shift``
+   * - E16
+     - A new flop with its reset on the wrong net passes an equivalence check
+       that does not compare reset pins.
+     - minor
+     - Covered by the ECO flow, which connects each new flop's reset to the
+       net of the ``clk_bb`` registers of its synthesized netlist, and by the
+       revision sign-off runs.
+     - ECO sign-off run (the bench's reset runs on each ECO netlist)
+   * - E17
+     - Fill was taken out only around the changed logic, so repair buffers
+       elsewhere would move placed cells.
+     - minor
+     - Covered by the ECO flow, which takes out every fill cell.
+     - ECO sign-off run
+   * - E18
+     - No case covered a broadcast result in the first and second cycle
+       after the end of a report.
+     - minor
+     - Vectors added after an SFD, a timeout, a frame dropped at its SFD and
+       one dropped at its PHR.
+     - ``alloc_model.py --revision A``, allocator unit bench

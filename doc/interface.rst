@@ -685,6 +685,14 @@ Bits of the PSDU are sent least significant first. A frame whose length is 0
 or above 2047 is dropped and counted, as is a frame that finds the slice's
 buffer still holding an unread frame.
 
+The SFD timeout counts bits from the first bit that breaks the alternation, so
+a preamble longer than ``preamble_bits`` never times out while it lasts. After
+a timeout the slice searches again without clearing its count of alternating
+bits, so a new preamble can be detected one bit later. With ``sfd_timeout`` at
+0 the search ends at the first bit after the preamble is detected, and a frame
+is found only when its SFD ends on that bit. During a long preamble the slice
+then detects the preamble again in every other bit.
+
 Each received frame goes out on rx_axis as one packet with ``tid`` = slice
 index:
 
@@ -843,8 +851,9 @@ The block exists in three revisions. The base is the design described above.
 Revision A is the base with a preamble hold in the allocator, and revision B
 is revision A with carrier-sense CCA. Both changes are made on the routed base,
 so the ports, their timing and every register bit not named below behave as in
-the base. The allocator still commits a result in the cycle it arrives in, and
-``ALLOC_STAT.commit_cycles`` never exceeds 1.
+the base, except for the effects described below. The allocator still commits a
+result in the cycle it arrives in, and ``ALLOC_STAT.commit_cycles`` never
+exceeds 1.
 
 .. list-table::
    :header-rows: 1
@@ -878,14 +887,20 @@ A slice reports a preamble to the allocator (the slice's ``preamble_seen``
 output, which a testbench can probe) from the cycle after the bit that
 completes ``RX_MODE.preamble_bits`` alternating bits up to and including the
 cycle in which the SFD search ends. The search ends when the SFD is found, when
-``sfd_timeout`` bits pass without it, or when the slice stops listening or is
-retuned.
+``sfd_timeout`` bits pass without it (see Receiving), or when the slice stops
+listening or is retuned. A report therefore lasts through the rest of the
+sender's preamble and up to ``sfd_timeout`` bits after it, so a 255-byte
+preamble at 50 kb/s (40.8 ms) gives one report that covers nearly all of it.
+Two reports are always at least one bit apart. With ``sfd_timeout`` at 0 a
+report lasts one bit, so during a preamble the slice reports in every other bit
+and is protected only in the first cycle of each gap.
 
 Each slice has a hold flag, ``held``. It is 1 in cycle t + 1 exactly when, in
 cycle t, the slice reported a preamble, was not in its first cycle after a
-retune, was not given a new channel by the allocator, and kept at least one
-use flag after the allocator's commit. ``rst_bb_n`` clears it at once. For the
-events that start and end a hold, this means:
+retune, was not loaded with a channel by rule 2 or 3 of the allocator, and kept
+at least one use flag after the allocator's commit. A slice that gains a flag
+by rule 1 is not loaded and keeps its hold. ``rst_bb_n`` clears the flag at
+once. For the events that start and end a hold, this means:
 
 .. list-table::
    :header-rows: 1
@@ -900,7 +915,9 @@ events that start and end a hold, this means:
      - 0, and the flag still protects the slice in cycle t
    * - the commit clears the slice's last use flag (a unicast result on another channel, the end of the broadcast dwell, the CCA result taken)
      - 0
-   * - the commit gives the slice a new channel (a unicast result that moves to it, a CCA preemption)
+   * - the commit gives the slice a flag by rule 1 (a unicast, broadcast or CCA result on its channel) while the report goes on
+     - 1
+   * - the commit loads the slice with a channel by rule 2 or 3 (a unicast result that moves to it, a CCA preemption)
      - 0, and the report in cycle t + 1, which still comes from the old channel, is ignored
    * - ``rst_bb_n`` asserted
      - 0 at once, without a clock edge
@@ -925,9 +942,11 @@ request, so the node does not listen in that broadcast dwell.
    * - case
      - outcome
    * - a broadcast result while every slice it could preempt is protected
-     - rejected and counted in ``ALLOC_STAT.rejects``
+     - rejected and counted in ``ALLOC_STAT.rejects``. No slice changes, a slice with the CCA flag included
    * - a broadcast result on the channel of a held slice
      - the slice gains the broadcast flag without a retune and stays held
+   * - a unicast result on the channel of the held unicast slice
+     - rule 1 is judged on the flags before the unicast clear, so the slice keeps the unicast flag without a retune and stays held
    * - a unicast result on another channel while the unicast slice is held
      - the unicast flag is cleared as in the base. If it was the slice's last flag, the hold ends at the same edge and the slice leaves its SFD search, and the new channel may take that slice as a free one
    * - a CCA result while a slice is held
@@ -945,11 +964,11 @@ Carrier-sense CCA (revision B)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``CCA_CTRL.carrier_sense`` (bit 16) is RW and cleared by ``rst_bb_n``. At 0
-the CCA decision is the base's energy-only one, cycle for cycle. At 1 the
+the CCA decision is revision A's energy-only one, cycle for cycle. At 1 the
 channel is busy only when the slice's energy exceeds ``CCA_CTRL.threshold``
-and the slice has seen a carrier in its CCA window, so the bit never turns a
-clear channel into a busy one. In the base and revision A the bit reads 0 and a
-write to it is ignored.
+and the slice has reported a preamble in its CCA window, so the bit never turns
+a clear channel into a busy one. In the base and revision A the bit reads 0 and
+a write to it is ignored.
 
 Let C be the cycle in which the allocator commits the transmit's CCA result
 to slice k, which is the cycle of ``synth_load``, and T the cycle in which the
@@ -957,21 +976,24 @@ transmit takes the CCA result, ``SETTLE`` and then ``CCA_WINDOW`` us later
 (see Transmit). In either setting the decision in cycle T uses the energy, the
 threshold and ``carrier_sense`` of cycle T - 1.
 
-A carrier is a cycle in which the slice reports a preamble (as defined for
-revision A) or shows a frame in progress (``SLICE_STATE.receiving``). A frame in
-progress counts because its preamble was seen, possibly before the window. The
-CCA window is the cycles C + 1 to T - 1. It includes the settling time, because
-the slice's preamble detector restarts when the commit retunes it and from then
-on sees only the channel under assessment. Cycle C + 1 is left out when the commit
-retuned the slice, since the slice still reports its old channel in that
-cycle. When the CCA reuses a slice that already listens on the channel, nothing
-is retuned, and cycle C + 1 counts like the others.
+A carrier is a cycle of the window in which the slice reports a preamble (as
+defined for revision A). A frame in progress (``SLICE_STATE.receiving``) is
+not a carrier, because only a preamble seen within the window counts. The CCA
+window is the cycles C + 1 to T - 1. It includes the settling time, because the
+slice's preamble detector restarts when the commit retunes it and from then on
+sees only the channel under assessment. Cycle C + 1 is left out when the commit
+retuned the slice, since the slice still reports its old channel in that cycle.
+When the CCA reuses a slice that already listens on the channel, nothing is
+retuned, and cycle C + 1 counts like the others. A report in cycle C or before
+never counts, also when ``SETTLE`` and ``CCA_WINDOW`` are 0 and the window is
+empty.
 
 A slice that holds the CCA flag is never retuned, so no retune falls inside the
-window and every carrier in it was seen on the assessed channel. A slice keeps
-its record of a carrier only while it holds the CCA flag, so every window
-starts empty. ``rst_bb_n`` in the window ends the transmit, clears the record
-and clears ``carrier_sense``, which you must then write again.
+window and every carrier in it was seen on the assessed channel. The record of
+a carrier is kept only while a slice holds the CCA flag, so every window starts
+empty. ``rst_bb_n`` in the window ends the transmit, clears the record and
+clears ``carrier_sense``, which you must then write again. ``rst_ring_n``
+leaves both.
 
 .. list-table::
    :header-rows: 1
@@ -982,9 +1004,13 @@ and clears ``carrier_sense``, which you must then write again.
      - clear, and the frame is sent
    * - a preamble whose SFD search timed out within the window
      - busy if the energy is above the threshold
-   * - a frame received through the whole window
+   * - a preamble whose SFD was found within the window
      - busy if the energy is above the threshold
+   * - a frame received through the whole window, its preamble reported in cycle C or before
+     - clear
    * - a report only in cycle C + 1, after a retune by the commit
+     - not counted
+   * - a report in cycle C or before, the window empty
      - not counted
    * - a report that starts in cycle T
      - not counted

@@ -407,37 +407,76 @@ ECO A: preamble hold
    * - ``slice_allocator``
      - New register ``held[3:0]``, cleared by ``rst_n``. ``fresh[k] = slice_preamble[k] & ~slice_retune[k]``
        and ``protect[k] = held[k] | fresh[k]``. The broadcast candidate becomes
-       ``victim_bc[k] = free_after_uc[k] & ~protect[k]``, and ``u_victim_bc`` no longer sees the
-       same candidates as ``u_free_after_uc``. The next hold is the AND of ``fresh[k]``, ``~take[k]``
-       and the OR of the three D inputs of ``slice_uses[k]``, and the register leaves the allocator as
-       ``slice_held``.
+       ``victim_bc[k] = free_after_uc[k] & ~protect[k]``, and it is the broadcast choice of rule 3 itself,
+       so ``u_victim_bc`` goes. The next hold is ``fresh[k] & ~take[k] & (uses_next[k] != 0)``, where
+       ``uses_next[k]`` is the D input of ``slice_uses[k]`` and ``take[k]`` is the net that loads slice k
+       with a channel by rule 2 or 3 and sets ``slice_retune[k]``. A slice that gains a flag by rule 1 is not
+       in ``take`` and keeps its hold. The register leaves the allocator as ``slice_held``.
    * - ``config_registers``
      - New input ``slice_held``, read as bit 14 of ``SLICE_STATE``.
    * - ``wisun_bb``
      - ``slice_held`` from the allocator to the register file.
 
-The new term of the allocator's loop is ``protect`` in the broadcast
-candidate. It comes from registers only (``held``, ``slice_retune`` and the
-slices' ``preamble_seen``), so it is worked out beside the channel compare, as
-the other candidates are, and adds two gate levels (``fresh``, then the merge
-into the candidate) ahead of the unchanged victim choice. The next hold adds
-two levels (an OR3 and an AND3) after the D inputs of ``slice_uses``, which
-are endpoints of the loop already. The commit stays one cycle.
+The broadcast choice needs no pick, because ``victim_bc`` is one-hot or empty
+whenever rule 3 can use it. A broadcast result reaches rule 3 only when no
+slice is free, so every slice has a frame in progress or a flag. A candidate
+has no frame in progress and neither the broadcast nor the CCA flag, so it
+holds the unicast flag alone. Every unicast result clears the unicast flag
+wherever it is set and gives it to one slice at most (the one slice on its
+channel, or the slice it takes), and no other event sets the flag, so at most
+one slice holds it from reset on. The reference model checks both statements
+in its random runs.
 
-At the slow corner a level costs 0.15 to 0.25 ns with its wire, so either path
-grows by about 0.5 ns. The routed base keeps +2.734 ns into the allocator's
-registers (``slice_channel[29]`` to ``rejected``) and +2.352 ns out of them
-(``slice_uses[2]`` to the energy sum of slice 0), against a floor of 1.25 ns.
-That leaves 1.48 ns for the new term on the way in and 1.10 ns on the way out.
-The reports come from the framers' ``preamble_seen`` registers, 130 to 200 um
-east of the allocator's registers, and the new ``held`` output reaches
-``cfg_rdata[14]`` at the west edge of the allocator's box through a 4-to-1
-select.
+When ``victim_bc`` is empty the fallback is empty, so ``take`` and the grant
+are empty and the result is rejected. The OR of ``victim_bc`` is therefore
+what enables rule 3 for a broadcast result and feeds ``rejected``, and no
+slice is loaded, so an empty choice never reads as slice 0. In the base
+``u_victim_bc`` and ``u_free_after_uc`` see the same candidates, and synthesis
+may have merged their nets. The ECO must not gate those shared nets, which
+would change unicast moves too. It takes every net whose function changes
+from the synthesized netlist of the patched RTL (``rejected``, ``committed``
+and ``cca_ok`` among them), and the equivalence check proves the result.
 
-In the base, ``u_victim_bc`` and ``u_free_after_uc`` pick the lowest index
-from the same candidates, and synthesis may have merged them. The ECO must
-therefore build the broadcast choice anew from the new candidates and must not
-gate the shared candidate nets, which would change unicast moves too.
+The new terms sit beside the loop as the base's victim choice did. The reports
+come from the framers' ``preamble_seen`` registers, 130 to 200 um east of the
+allocator's registers. From them the new path passes ``fresh`` and the
+candidate (two levels) into the fallback select, where the base's path from
+the same registers passed the quiet candidate, the two levels of the lowest
+pick and the pick's select (four levels). The ``held`` registers reach the
+candidate in two levels over a short wire. Neither path is longer than the
+base's path from the reports through the pick. The next hold adds two levels
+(an OR3 and an AND3) after the D inputs of ``slice_uses``, which are endpoints
+of the loop already. The new output ``held`` reaches ``cfg_rdata[14]`` at the
+west edge of the allocator's box through a 4-to-1 select. The commit stays one
+cycle.
+
+At the slow corner a level costs 0.15 to 0.25 ns with its wire. The routed base
+keeps +2.734 ns into the allocator's registers (``slice_channel[29]`` to
+``rejected``) and +2.352 ns out of them (``slice_uses[2]`` to the energy sum of
+slice 0), against a floor of 1.25 ns. The next hold's two levels therefore
+leave about 1.0 ns above the floor. Each path below must keep at least 1.25 ns
+of setup slack at the slow corner, and the allowance check must report the
+worst path of each, by name, on the routed base and on both ECO databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - from
+     - to
+   * - report into the loop
+     - ``g_slice[k].u_demod_slice.u_framer.preamble_seen``
+     - ``u_slice_allocator``: ``slice_channel``, ``slice_uses``, ``slice_retune``, ``rejected``, ``held``
+   * - hold into the loop
+     - ``u_slice_allocator.held[k]``
+     - the same registers
+   * - loop into the hold
+     - ``u_hop_engine``: ``res_valid``, ``res_use``, ``txr_channel``, and ``u_slice_allocator``:
+       ``slice_channel``, ``slice_uses``, ``slice_retune``, ``held``
+     - ``u_slice_allocator.held[k]``
+   * - hold read
+     - ``u_slice_allocator.held[k]``
+     - ``u_config_registers.cfg_rdata[14]``
 
 .. list-table::
    :header-rows: 1
@@ -447,15 +486,21 @@ gate the shared candidate nets, which would change unicast moves too.
    * - ``fresh``, four slices
      - 4
    * - protected broadcast candidates, four slices
-     - 8
-   * - broadcast victim choice (quiet pick, lowest pick, select)
-     - about 20
+     - 4
+   * - broadcast choice
+     - none, ``victim_bc`` is used as it is
    * - next hold, four slices
      - 8
    * - ``SLICE_STATE.held`` read term
      - 4
    * - total, against the budget of about 60 gates and a flop per slice
-     - about 44 gates and 4 flops, near 700 um2
+     - about 20 gates and 4 flops
+
+Synthesis of the changed allocator and register file alone gives 22 cells
+more than the base's, 4 flops and 18 gates, and 362 um2 with plain flops
+(about 420 um2 with scan flops). Synthesis of the whole block gives 296 cells
+more, because it restructures and buffers unrelated logic differently, so the
+budget is judged on the modules.
 
 ECO B: carrier-sense CCA
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -466,16 +511,30 @@ ECO B: carrier-sense CCA
    * - module
      - change
    * - ``config_registers``
-     - ``settings.cca_carrier_sense`` written from bit 16 of ``CCA_CTRL`` with the existing write
-       decode of the threshold, read back in bit 16, and passed on in ``config_bb`` instead of 0.
-       Reset 0.
+     - ``settings.cca_carrier_sense`` written from bit 16 of ``CCA_CTRL`` with the existing write decode of the
+       threshold, read back in bit 16, and passed on in ``config_bb`` instead of 0. Reset 0.
    * - ``cca_decision``
-     - New inputs ``receiving``, ``cca_flag`` (``slice_uses[k][USE_CCA]``) and ``retune``. New register
-       ``heard[3:0]``, cleared by ``rst_n``. ``carrier[k] = (preamble_seen[k] | receiving[k]) & ~retune[k]``,
-       ``seen[k] = heard[k] | carrier[k]``, next ``heard[k] = cca_flag[k] & seen[k]``, next
-       ``busy[k] = (energy[k] > threshold) & (seen[k] | ~carrier_sense)``.
+     - New inputs ``cca_flag`` (``slice_uses[k][USE_CCA]``) and ``retune`` (``slice_retune``). New register
+       ``heard``, cleared by ``rst_n``. ``carrier[k] = preamble_seen[k] & ~retune[k]``,
+       ``seen[k] = cca_flag[k] & (heard | carrier[k])``, next ``heard`` is the OR of ``seen[3:0]``, next
+       ``busy[k] = (energy[k] > threshold) & (~carrier_sense | seen[k])``.
    * - ``wisun_bb``
-     - ``slice_receiving``, the CCA flags and ``slice_retune`` to ``cca_decision``.
+     - The CCA flags and ``slice_retune`` to ``cca_decision``.
+
+A frame in progress is no carrier, so ``slice_receiving`` does not reach
+``cca_decision``. The CCA flag gates the carrier term of every busy register.
+The flag is 0 up to and including cycle C, so no report of cycle C or before
+reaches the decision, even when the window is empty.
+
+One record serves the four slices, because at most one slice holds the CCA
+flag. The transmit holds one frame, its CCA result sets the flag of one slice,
+and ``cca_release`` clears it in the cycle after the transmit takes the result.
+The next commit of a CCA result comes at least 22 cycles later, the intake,
+transmit control and hop engine of the next frame, while ``heard`` drops one
+cycle after the last flag. Every window therefore starts with an empty record,
+and a record in the cycle after its flag dropped turns no busy flag, since the
+flag gates it. With the gate, every busy register equals that of a design with
+a record per slice, which the reference model checks over random windows.
 
 The reserved bit has no register in the routed base, since synthesis removed
 ``settings.cca_carrier_sense`` as a constant, and bit 16 of the read data is
@@ -484,7 +543,15 @@ The reserved bit has no register in the routed base, since synthesis removed
 ``settings[56]``, which lie inside the allocator's box), and an AND-OR term in
 front of ``cfg_rdata[16]``. The busy registers gain one level after the
 16-bit compare. Their slack is not recorded for the base, so the ECO run
-reports it before and after the change. The record's paths are short.
+reports it before and after the change. The record's paths have two or three
+levels.
+
+ECO B also loads the CCA flags (``slice_uses[2]``, ``[5]``, ``[8]`` and
+``[11]``) with one gate input each. ``slice_uses[2]``, the CCA flag of slice 0,
+starts the allocator's worst outgoing path (+2.352 ns, 1.10 ns above the
+floor). The ``seen`` gates are therefore placed next to the allocator's use
+flags, so that the added load is a gate input and a short wire, an estimated
+0.05 ns at most. The allowance check runs on both ECO databases.
 
 .. list-table::
    :header-rows: 1
@@ -492,19 +559,42 @@ reports it before and after the change. The record's paths are short.
    * - ECO B logic
      - gates
    * - ``carrier``, four slices
+     - 4
+   * - ``seen``, four slices
      - 8
-   * - next ``heard``, four slices
-     - 8
+   * - next ``heard``
+     - 1 or 2
    * - busy with the select, four slices and one inverter
-     - 9
+     - 5
    * - ``CCA_CTRL`` bit 16 write select and read term
-     - 3 to 6
+     - 3
    * - total, against the budget of about 40 gates
-     - about 30 gates and 5 flops, near 620 um2
+     - about 22 gates and 2 flops
 
-The budget names no flop for ECO B. The four record flops are needed because
-a preamble seen early in the window ends before the result is taken, and the
-fifth is the register bit.
+ECO B needs two flops, the record and the register bit. The budget names none,
+but the record cannot be left out, because a preamble seen early in the window
+ends before the result is taken. Synthesis of ``cca_decision`` alone gives 9
+gates and 1 flop more than the base's (141 um2). The register file alone
+differs by 19 cells and 1 flop (232 um2), most of them a different buffering of
+its read select, since the bit itself needs only its flop, the write select and
+the read term. Synthesis of the whole block gives 245 cells fewer than that of
+revision A.
+
+Room
+~~~~
+
+The room required by the allowances (2,000 um2 around ``slice_allocator`` and
+1,000 um2 around ``cca_decision``) is twice an early estimate. From the
+figures above, the allocator's box takes ECO A (about 420 um2) and the
+register bit of ECO B (about 100 um2), and ``cca_decision``'s box takes the
+rest of ECO B (about 160 um2). Twice these needs is about 1,040 and 320 um2,
+within the allowances. The netlist difference that the ECO flow takes against
+the base's synthesized netlist adds more, because it copies the whole cone of
+every register whose next state changes: 217 gates for ECO A (1,838 um2)
+and 103 for ECO B (867 um2). Even that fits in the free row area of the
+routed base, 110,494 um2 around ``slice_allocator`` and 6,990 um2 around
+``cca_decision``, but it exceeds the gate budgets, so step 2 below must reuse
+the existing cones.
 
 Physical plan
 ~~~~~~~~~~~~~
@@ -512,18 +602,22 @@ Physical plan
 Each script starts from the routed database of the revision before it and
 ends with a routed, extracted database and a netlist, in this order:
 
-1. Take out the fill cells in the boxes around the changed logic. Fill cells
-   are put back at the end and do not count as moved instances.
+1. Take out every fill cell. Fill cells are put back at the end and do not
+   count as moved instances.
 2. Add the new cells and connect them as the changed RTL does, and name each
    new register as synthesis names the RTL register, so that the equivalence
-   check pairs the registers by name.
+   check pairs the registers by name. Where only one input of an existing
+   gate changes its net, such as the load select (``take``) of the channel
+   registers in ECO A and the energy compares in front of the busy registers
+   in ECO B, the script must reconnect or extend the existing gates instead
+   of copying their cones, to stay within the gate budgets.
 3. Place the new cells in free rows next to the cells they connect to, with
    every existing instance locked. ECO A's cells go near the use-flag
    registers of the allocator (about x 1,490 to 1,560 um, y 650 to 700 um),
    ECO B's record and busy cells inside the box of ``cca_decision``'s
-   registers, and its register bit near the threshold's flops. Free row area
-   is 110,494 um2 around ``slice_allocator`` and 6,990 um2 around
-   ``cca_decision``, more than ten times the need of either ECO.
+   registers, its ``seen`` gates next to the allocator's use flags, and its
+   register bit near the threshold's flops. The free row area (see Room) is
+   far more than either ECO needs.
 4. Move existing instances only where a new cell finds no site. The script
    counts every instance whose location or orientation differs from the
    starting database, fill excepted, and stops when the count exceeds 300.
@@ -535,35 +629,79 @@ ends with a routed, extracted database and a netlist, in this order:
    within 50 um of ``slice_allocator``'s cells, with 187 free sink slots, and
    23 near ``cca_decision``, with 50. Near ``cca_decision`` most of these are
    the slices' gated leaves, but its own leaf (``clknet_leaf_184_clk_bb``)
-   drives three of its four registers and has 5 free slots for the four
-   record flops.
+   drives three of its four registers and has 5 free slots, of which the
+   record takes one.
 6. Insert each new flop into a scan chain between two neighbouring flops of
    that chain, never at an end, and write the new lengths into
    ``scan_chains.rpt``. The checks of the routed layout keep the chains of
    ``clk_bb`` within one flop of each other, and the scan shift derives the
-   lengths as an equal split of the ``clk_bb`` flops. ECO A (9,591 to 9,595
-   flops) must therefore add one flop each to chains 1, 2, 4 and 5, and ECO B
-   (to 9,600) one each to chains 0, 2, 3, 4 and 6. The allocator's registers
-   lie in chains 3, 4 and 5 and those of ``cca_decision`` in 3 and 4, so up to
-   three scan connections per ECO run to another strip, the longest about
-   550 um. The 40 ns shift period carries them.
+   lengths as an equal split of the ``clk_bb`` flops. The script therefore
+   traces the chains of its starting database and gives each new flop to a
+   chain that the equal split makes one longer, after the nearest flop of that
+   chain. The RTL synthesizes to 9,744 registers, which are 9,591 scan flops
+   on ``clk_bb``, 147 on ``clk_ring`` and the 6 first synchronizer stages (the
+   first synthesis had 9,727, from an earlier RTL). ECO A takes ``clk_bb`` to
+   9,595 flops (chains of 1,370 and 1,371) and ECO B to 9,597 (every chain
+   1,371). A new flop can still join a chain whose nearest flop lies in another
+   strip, up to about 550 um away. The script times and repairs in functional
+   mode only, where ``scan_en`` is held at 0, so it neither times such a scan
+   wire in shift mode nor buffers it. The revision's sign-off run judges it,
+   since it times the shift mode at both corners and checks slew and
+   capacitance on every net.
 7. Route the touched nets incrementally. These are the new nets and every
    net that gained or lost a pin (the reports, ``slice_retune``, the use
-   flags' D inputs, the read data bits, the write decode, the joined clock
-   leaves and the scan connections). No other clock net is routed again.
-8. Time the result at every corner and repair setup and hold with the placed
-   cells locked, as the ``route_eco`` stage does. Hold needs care at the
-   joined leaves, because a new sink adds some latency to its leaf and the
-   base keeps only +0.038 ns of hold at the fast corner.
+   flags' D inputs and the CCA flags, the read data bits, the write decode,
+   the joined clock leaves and the scan connections). No other clock net is
+   routed again.
+8. Time the result at every corner in functional mode and repair setup and
+   hold with the placed cells locked, as the ``route_eco`` stage does. Hold
+   needs care at the joined leaves, because a new sink adds some latency to
+   its leaf and the base keeps only +0.038 ns of hold at the fast corner.
 9. Prove the netlist of the result equal to the RTL of its revision, with the
    scan outputs removed and ``scan_en`` held at 0, by the equivalence check
    that ``make equiv`` runs. Then run the project's own checks of the layout
    and the sign-off command again, with benches for the revision.
 
-The benches change with the revisions. The allocator's unit bench reads the
-hold as a 17th field of the vectors that ``model/alloc_model.py --revision A``
-writes, the ring unit bench takes bit 16 of ``CCA_CTRL`` as RW in revision B,
-and ``cca_decision`` gets vectors from ``model/cca_model.py``.
+Revision B with ``carrier_sense`` held at 0 is compared with revision A, not
+with the base. The holds of revision A change which slice a later CCA reuses,
+so the energy and the decision of the base differ cycle for cycle even with
+the bit at 0.
+
+Unit testbenches of the revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patches ``eco/eco_a.patch`` and ``eco/eco_b.patch`` change the unit
+testbenches together with the RTL, and ``make eco_a-src`` or ``make
+eco_b-src`` writes the patched copy to ``build/eco_a/src`` or
+``build/eco_b/src``. You run the unit benches of a revision in its copy, for
+example ``make -C build/eco_a/src -f $PWD/Makefile -I $PWD
+BUILD=$PWD/build/eco_a/unit_run unit``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - testbench
+     - vectors and checks
+   * - A
+     - ``slice_allocator_tb``
+     - ``tests/cases/alloc_vectors_a.txt`` from ``model/alloc_model.py --revision A``: the directed cases of
+       the model's hold test, each after a reset line at which the bench asserts ``rst_n`` and sees every flag
+       and hold drop without a clock edge, then 4,000 random cycles, with the hold as the 17th field
+   * - A
+     - ``ring_tb``
+     - ``SLICE_STATE.held`` in bit 14
+   * - B
+     - ``cca_decision_tb``
+     - ``tests/cases/cca_vectors_b.txt`` from ``model/cca_model.py --revision B``: 4,000 random cycles with
+       one CCA window at a time, a reset every 1,000 cycles, and the record as the last field
+   * - B
+     - ``ring_tb``
+     - ``CCA_CTRL.carrier_sense`` RW, in ``config_bb``, cleared by ``rst_bb_n`` and kept through
+       ``rst_ring_n``
+
+Before a bench runs, ``tests/unit/units.mk`` of the revision writes its
+vectors again from the model and stops when they differ from the stored ones.
 
 Cases the plan must survive
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -575,29 +713,38 @@ Cases the plan must survive
      - what must hold
      - checked by
    * - one-cycle loop with the protection term
-     - at least 1.25 ns of slow setup slack into and out of the allocator's registers, ``held`` included, and one commit a cycle
-     - the allowance check of ``make check-eco-room`` on the ECO database, the bench's ``ALLOC_STAT.commit_cycles``
+     - at least 1.25 ns of slow setup slack on each named path of ECO A, and into and out of the allocator's registers, ``held`` included, and one commit a cycle
+     - the allowance check of ``make check-eco-room`` on both ECO databases, the bench's ``ALLOC_STAT.commit_cycles``
+   * - every broadcast candidate protected
+     - the result is rejected and counted, and no slice changes, a slice with the CCA flag included
+     - ``model/alloc_model.py --revision A``, the allocator's unit bench on its vectors
    * - hold against the use flags
-     - a broadcast result reuses a held slice on its channel, the hold ends at the edge that clears the last flag, a unicast move retunes the held slice, and no hold is taken from the report of a retune cycle
+     - a broadcast or unicast result reuses a held slice on its channel and keeps the hold, the hold ends at the edge that clears the last flag, a unicast move retunes the held slice, and no hold is taken from the report of a retune cycle
+     - ``model/alloc_model.py --revision A``, the allocator's unit bench on its vectors
+   * - end of a report
+     - broadcast results in the first and second cycle after an SFD, a timeout and a frame dropped at its SFD, and after a frame dropped at its PHR, a long report and reports of one bit (``sfd_timeout`` at 0)
      - ``model/alloc_model.py --revision A``, the allocator's unit bench on its vectors
    * - hold against a CCA in progress
      - a broadcast result never preempts a slice with the CCA flag, a CCA may preempt a held slice and ends its hold, and a CCA that reuses a held slice keeps the hold and, in revision B, counts its report from cycle C + 1
      - both models, the allocator's unit bench
    * - carrier-sense window against a retune
-     - the retune cycle after the commit is left out, a reused slice counts from cycle C + 1, and a record never outlives its CCA flag
+     - the retune cycle after the commit is left out, a reused slice counts from cycle C + 1, no report of cycle C or before counts, also in an empty window, a frame in progress alone is clear, and a record turns no busy flag once its CCA flag has dropped
+     - ``model/cca_model.py --revision B``, the unit bench of ``cca_decision`` on its vectors
+   * - one record for every slice
+     - every busy register equal to that of a record per slice, with one CCA window at a time
      - ``model/cca_model.py --revision B``
    * - a reset in the middle of a hold or a window
      - ``rst_bb_n`` clears ``held``, ``heard`` and ``carrier_sense`` at once, and ``rst_ring_n`` leaves them
-     - the four-state reset check and the bench's reset runs on the changed RTL
+     - the unit benches' reset lines and the ring bench, the four-state reset check and the bench's reset runs on the changed RTL, and the revision sign-off's gate-level runs of the bench on each ECO netlist
    * - clock leaves joined
      - at most 8 sinks a leaf, no new flop behind a clock gate, clock slew and skew within the limits, no hold miss at the fast corner
      - the sign-off clock, electrical and slack checks
    * - scan chains joined
-     - chain lengths as derived (1,370 and 1,371 after ECO A, 1,371 and 1,372 after ECO B), every flop in a chain, the shift from X through every chain
-     - ``make check-final``, ``make scan-shift``
+     - chain lengths as the equal split of the starting database's ``clk_bb`` flops (1,370 and 1,371 after ECO A, 1,371 after ECO B), every flop in a chain, the shift from X through every chain, setup and hold in shift mode
+     - ``make check-final``, ``make scan-shift``, the revision sign-off's shift mode
    * - 300 moved instances
      - the script's count against its starting database, fill excepted
      - the script's report, stopping above 300
    * - equivalence
-     - every output and register next state equal to the RTL of the revision, and with ``carrier_sense`` at 0 the CCA decision equal to the base's
+     - every output and register next state equal to the RTL of the revision, and with ``carrier_sense`` at 0 the CCA decision of revision B equal to revision A's
      - the equivalence check and the sign-off's RTL check

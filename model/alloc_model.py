@@ -18,9 +18,12 @@ REVISIONS = ("base", "A", "B")
 class Allocator:
     """Slice states and the registered outputs of slice_allocator."""
 
-    def __init__(self, n_slices=N_SLICES, revision="base"):
+    def __init__(self, n_slices=N_SLICES, revision="base", trace=None):
         self.n = n_slices
         self.revision = revision
+        self.trace = trace
+        if trace is not None:
+            trace.append(None)
         self.held = [0] * n_slices
         self.channel = [0] * n_slices
         self.uses = [0] * n_slices
@@ -34,7 +37,7 @@ class Allocator:
         self.rejected = 0
 
     def reset(self):
-        self.__init__(self.n, self.revision)
+        self.__init__(self.n, self.revision, self.trace)
 
     def holds(self):
         return self.revision != "base"
@@ -122,6 +125,11 @@ class Allocator:
         self.cca_valid = int(bool(res_valid) and res_use == USE_CCA)
         self.cca_ok = int(bool(granted))
         self.cca_slice = granted[0] if granted else 0
+
+        if self.trace is not None:
+            inputs = (res_valid, res_use, res_channel, bc_release, cca_release, bits(receiving), bits(preamble),
+                      stat_clear)
+            self.trace.append(vector_line(inputs, self))
 
     def packed(self):
         channels = 0
@@ -293,11 +301,21 @@ def run_self_test(revision="base"):
     one_per_channel = True
     hold_kept = True
     held_with_flag = True
+    one_unicast = True
+    one_bc_candidate = True
     for _ in range(20):
         gen = Generator(rng, revision)
         for _ in range(2000):
             before = list(gen.model.uses)
             protected = [gen.model.protected(k, gen.preamble) for k in range(N_SLICES)]
+            if sum(uses >> USE_UC & 1 for uses in before) > 1:
+                one_unicast = False
+            # with no free slice, the broadcast candidates (unicast alone, no frame, not protected) are one or none
+            free = [k for k in range(N_SLICES) if not before[k] and not gen.receiving[k]]
+            candidates = [k for k in range(N_SLICES)
+                          if not gen.receiving[k] and before[k] & 0b110 == 0 and not protected[k]]
+            if not free and len(candidates) > 1:
+                one_bc_candidate = False
             inputs = gen.cycle()
             for k in range(N_SLICES):
                 if gen.model.retune[k] and before[k] & (1 << USE_CCA):
@@ -316,22 +334,29 @@ def run_self_test(revision="base"):
     if revision != "base":
         test.check("bc never preempts a protected slice", hold_kept)
         test.check("a held slice keeps a flag", held_with_flag)
+        test.check("at most one slice holds the unicast flag", one_unicast)
+        test.check("broadcast candidates one-hot without a free slice", one_bc_candidate)
         run_hold_test(test, revision)
 
     return test.report()
 
 
-def report(model, preamble, bc_release=0, cca_release=0):
-    model.step(0, 0, 0, bc_release, cca_release, [0] * model.n, preamble, 0)
+def report(model, preamble, bc_release=0, cca_release=0, receiving=None):
+    receiving = receiving or [0] * model.n
+    model.step(0, 0, 0, bc_release, cca_release, receiving, preamble, 0)
 
 
-def run_hold_test(test, revision):
+def run_hold_test(test, revision, trace=None):
     a, b, c, d, e, f = (channel(0, 3), channel(1, 3), channel(0, 40), channel(2, 7), channel(3, 255),
                         channel(1, 99))
 
+    # Models of the revision under test log their cycles into trace, which the revision vectors replay.
+    def fresh(rev=revision):
+        return Allocator(revision=rev, trace=trace if rev == revision else None)
+
     # slice 0 listens on unicast alone, slices 1 to 3 carry a CCA flag each
     def crowded(rev=revision):
-        m = Allocator(revision=rev)
+        m = fresh(rev)
         for ch, use in ((a, USE_UC), (b, USE_CCA), (c, USE_CCA), (d, USE_CCA)):
             result(m, use, ch)
         return m
@@ -359,11 +384,34 @@ def run_hold_test(test, revision):
     idle(m)
     test.check("held rejects counted", m.rejects == 2)
 
-    # reuse on the held channel
+    # every candidate protected: the CCA slice must not read as an empty pick
+    m = fresh()
+    result(m, USE_CCA, f)
+    result(m, USE_UC, a)
+    result(m, USE_BC, c)
+    result(m, USE_BC, d)
+    idle(m, receiving=[0, 0, 1, 1])
+    idle(m, receiving=[0, 0, 1, 1], bc_release=1)
+    report(m, [0, 1, 0, 0], receiving=[0, 0, 1, 1])
+    before = (list(m.channel), list(m.uses))
+    result(m, USE_BC, e, receiving=[0, 0, 1, 1], preamble=[0, 1, 0, 0])
+    test.check("bc with every candidate protected is rejected", m.rejected == 1 and m.retune == [0, 0, 0, 0])
+    test.check("and changes no slice", (m.channel, m.uses) == before and m.uses[0] == 4)
+    idle(m, receiving=[0, 0, 1, 1])
+    test.check("and is counted", m.rejects == 1)
+
+    # reuse on the held channel, the hold read in the next cycle
     m = crowded()
     report(m, [1, 0, 0, 0])
     result(m, USE_BC, a, preamble=[1, 0, 0, 0])
     test.check("bc reuses a held slice", m.uses[0] == 0b011 and m.retune == [0, 0, 0, 0] and m.held[0] == 1)
+    m = crowded()
+    report(m, [1, 0, 0, 0])
+    result(m, USE_UC, a, preamble=[1, 0, 0, 0])
+    test.check("uc on the held slice's channel reuses it", m.uses[0] == 1 and m.retune == [0, 0, 0, 0])
+    test.check("and keeps the hold", m.held[0] == 1 and m.channel[0] == a)
+    result(m, USE_BC, e, preamble=[1, 0, 0, 0])
+    test.check("and the protection", m.rejected == 1 and m.channel[0] == a)
 
     # end of the listen and retunes
     m = crowded()
@@ -373,7 +421,7 @@ def run_hold_test(test, revision):
     result(m, USE_BC, e, preamble=[1, 0, 0, 0])
     test.check("a report in the retune cycle does not protect", m.channel[0] == e and m.retune[0] == 1)
     test.check("nor does it set the hold", m.held[0] == 0)
-    m = Allocator(revision=revision)
+    m = fresh()
     result(m, USE_BC, a)
     report(m, [1, 0, 0, 0])
     test.check("no hold in the retune cycle", m.held[0] == 0)
@@ -383,7 +431,7 @@ def run_hold_test(test, revision):
     test.check("the end of the dwell ends the hold", m.uses[0] == 0 and m.held[0] == 0)
 
     # other uses
-    m = Allocator(revision=revision)
+    m = fresh()
     for ch, use in ((a, USE_UC), (b, USE_BC), (c, USE_BC), (d, USE_BC)):
         result(m, use, ch)
     report(m, [1, 1, 1, 1])
@@ -394,13 +442,67 @@ def run_hold_test(test, revision):
     result(m, USE_CCA, a, preamble=[1, 0, 0, 0], cca_release=1)
     test.check("cca reuses a held slice and keeps the hold",
                m.uses[0] == 0b101 and m.retune[0] == 0 and m.held[0] == 1)
-    m = Allocator(revision=revision)
+    m = fresh()
     result(m, USE_UC, a)
     report(m, [1, 0, 0, 0])
     result(m, USE_BC, e, preamble=[1, 0, 0, 0])
     test.check("bc takes a free slice beside a held one", m.channel[1] == e and m.held == [1, 0, 0, 0])
     m.reset()
     test.check("reset clears the hold", m.held == [0, 0, 0, 0] and m.uses == [0, 0, 0, 0])
+
+    # end of a report: broadcast results in the first and second cycle after it
+    print("end of a report")
+    ends = (("an SFD", [1, 0, 0, 0], ("reject", "reject")),
+            ("a timeout", [0, 0, 0, 0], ("reject", "preempt")),
+            ("a frame dropped at its SFD", [0, 0, 0, 0], ("reject", "preempt")))
+    for name, receiving, outcomes in ends:
+        for late in (0, 1):
+            m = crowded()
+            for _ in range(6):
+                report(m, [1, 0, 0, 0])
+            if late:
+                report(m, [0, 0, 0, 0], receiving=receiving)
+            result(m, USE_BC, e, receiving=receiving)
+            taken = m.channel[0] == e and m.retune[0] == 1
+            wanted = outcomes[late] == "preempt"
+            test.check(f"bc in cycle {late + 1} after {name}: {outcomes[late]}", taken == wanted)
+    m = crowded()
+    report(m, [1, 0, 0, 0])
+    for _ in range(40):
+        report(m, [0, 0, 0, 0], receiving=[1, 0, 0, 0])
+    result(m, USE_BC, e)
+    test.check("bc right after a frame dropped at its PHR preempts", m.channel[0] == e and m.retune[0] == 1)
+
+    # report lengths from the framer: a long preamble, and sfd_timeout at 0 at 300 kb/s (400 cycles a bit)
+    print("report lengths")
+    m = crowded()
+    taken = False
+    for t in range(1000):
+        if t % 100 == 50:
+            result(m, USE_BC, e, preamble=[1, 0, 0, 0])
+        else:
+            report(m, [1, 0, 0, 0])
+        taken = taken or m.channel[0] != a
+    test.check("a long report holds the slice throughout", not taken and m.held[0] == 1)
+    m = crowded()
+    for _ in range(400):
+        report(m, [1, 0, 0, 0])
+    gap = []
+    for _ in range(399):
+        report(m, [0, 0, 0, 0])
+        gap.append(m.held[0])
+    test.check("a one-bit report leaves no hold in its gap", gap == [0] * 399)
+    report(m, [1, 0, 0, 0])
+    held_again = m.held[0]
+    for t in range(399):
+        if t == 200:
+            result(m, USE_BC, e, preamble=[1, 0, 0, 0])
+        else:
+            report(m, [1, 0, 0, 0])
+    test.check("the next report holds again", held_again == 1 and m.channel[0] == a)
+    result(m, USE_BC, e)
+    result(m, USE_BC, e)
+    test.check("and the gap after it is open", m.channel[0] == e and m.retune[0] == 1)
 
 
 class Generator:
@@ -446,22 +548,43 @@ class Generator:
         return inputs
 
 
+def vector_line(inputs, m):
+    channels, uses, retune = m.packed()
+    fields = [f"{int(v):x}" for v in inputs]
+    fields += [f"{channels:010x}", f"{uses:03x}", f"{retune:x}", f"{m.cca_valid:x}",
+               f"{m.cca_ok:x}", f"{m.cca_slice:x}", f"{m.commit_cycles:x}", f"{m.rejects:02x}"]
+    if m.holds():
+        fields.append(f"{m.held_bits():x}")
+    return " ".join(fields)
+
+
+def directed_vectors(revision):
+    """The hold test's cycles, each of its models started by a reset line."""
+    trace = []
+    test = SelfTest()
+    run_hold_test(test, revision, trace)
+    if test.failed:
+        raise RuntimeError(f"{test.failed} directed cases fail")
+    return ["reset" if line is None else line for line in trace]
+
+
 def write_vectors(path, seed, cycles, command, revision="base"):
     rng = random.Random(seed)
+    directed = directed_vectors(revision) if revision != "base" else []
     gen = Generator(rng, revision)
     with open(path, "w") as out:
         out.write(f"# generated by: {command}\n")
+        for line in directed:
+            out.write(line + "\n")
+        if directed:
+            out.write("reset\n")
         for _ in range(cycles):
             inputs = gen.cycle()
-            m = gen.model
-            channels, uses, retune = m.packed()
-            fields = [f"{v:x}" for v in inputs]
-            fields += [f"{channels:010x}", f"{uses:03x}", f"{retune:x}", f"{m.cca_valid:x}",
-                       f"{m.cca_ok:x}", f"{m.cca_slice:x}", f"{m.commit_cycles:x}", f"{m.rejects:02x}"]
-            if m.holds():
-                fields.append(f"{m.held_bits():x}")
-            out.write(" ".join(fields) + "\n")
-    print(f"wrote {cycles} vectors to {path}")
+            out.write(vector_line(inputs, gen.model) + "\n")
+    if directed:
+        print(f"wrote {len(directed)} directed lines and {cycles} random vectors to {path}")
+    else:
+        print(f"wrote {cycles} vectors to {path}")
 
 
 def main():

@@ -28,31 +28,40 @@ class CcaControl:
 
 
 class CcaDecision:
-    """Busy flags of cca_decision and, from revision B on, the carrier record of each slice."""
+    """Busy flags of cca_decision and, from revision B on, the carrier record of the slice under assessment."""
 
     def __init__(self, n_slices=N_SLICES, revision="base"):
         self.n = n_slices
         self.revision = revision
         self.busy = [0] * n_slices
-        self.heard = [0] * n_slices
+        self.heard = 0
 
     def reset(self):
         self.__init__(self.n, self.revision)
 
     def step(self, energy, threshold, carrier_sense, preamble, receiving, cca_flag, retune):
-        """Advance one clock edge with the inputs of the cycle before it."""
+        """Advance one clock edge with the inputs of the cycle before it. A frame in progress (receiving) is no
+        carrier, so the input only keeps the vectors of every revision alike."""
         sense = self.revision == "B" and bool(carrier_sense)
-        busy = [0] * self.n
-        heard = [0] * self.n
+        seen = [0] * self.n
         for k in range(self.n):
             # A slice reports its old channel in the cycle of its retune, so that cycle is left out.
-            carrier = bool(preamble[k] or receiving[k]) and not retune[k]
-            seen = bool(self.heard[k]) or carrier
-            busy[k] = int(energy[k] > threshold and (seen or not sense))
-            if self.revision == "B":
-                heard[k] = int(bool(cca_flag[k]) and seen)
-        self.busy = busy
-        self.heard = heard
+            carrier = bool(preamble[k]) and not retune[k]
+            seen[k] = int(bool(cca_flag[k]) and (bool(self.heard) or carrier))
+        # One record serves every slice, since one transmit at a time holds a CCA flag.
+        self.busy = [int(energy[k] > threshold and (bool(seen[k]) or not sense)) for k in range(self.n)]
+        if self.revision == "B":
+            self.heard = int(any(seen))
+
+
+def per_slice_busy(records, energy, threshold, carrier_sense, preamble, cca_flag, retune):
+    """The same decision with a record for each slice, which the shared record must match."""
+    busy = []
+    for k in range(len(records)):
+        seen = bool(cca_flag[k]) and (bool(records[k]) or (bool(preamble[k]) and not retune[k]))
+        busy.append(int(energy[k] > threshold and (seen or not carrier_sense)))
+        records[k] = int(seen)
+    return busy
 
 
 def one_slice(value, n=N_SLICES):
@@ -133,7 +142,7 @@ def run_carrier_test(test):
     m = CcaDecision(revision="B")
     test.check("a preamble that timed out counts", window(m, 20, carrier=(3, 4, 5)) == 1)
     m = CcaDecision(revision="B")
-    test.check("a frame in progress counts", window(m, 20, carrier=range(20), kind="frame") == 1)
+    test.check("a frame in progress alone is clear", window(m, 20, carrier=range(20), kind="frame") == 0)
     m = CcaDecision(revision="B")
     test.check("a report in the last window cycle counts", window(m, 20, carrier=(19,)) == 1)
     m = CcaDecision(revision="B")
@@ -151,9 +160,21 @@ def run_carrier_test(test):
     m = CcaDecision(revision="B")
     window(m, 20, carrier=(5,))
     cycle(m, 5000, flag=1)
+    after = cycle(m, 5000, flag=0)
     cycle(m, 5000, flag=0)
-    cycle(m, 5000, flag=0)
-    test.check("the record ends with the CCA flag", m.heard[0] == 0 and window(m, 20) == 0)
+    test.check("a record turns no busy flag once its CCA flag drops", after == 0)
+    test.check("and is gone a cycle later", m.heard == 0 and window(m, 20) == 0)
+
+    # an empty window: SETTLE and CCA_WINDOW at 0, the slice reporting on its old channel up to C + 1
+    m = CcaDecision(revision="B")
+    cycle(m, 5000, preamble=1, flag=0)
+    in_c = cycle(m, 5000, preamble=1, flag=0)
+    in_c1 = cycle(m, 5000, preamble=1, retune=1)
+    in_c2 = cycle(m, 5000)
+    test.check("a report before the window is not counted", in_c == 0 and in_c1 == 0 and in_c2 == 0)
+    m = CcaDecision(revision="B")
+    m.step([5000] * N_SLICES, 1000, 1, [1] * N_SLICES, [0] * N_SLICES, [0, 1, 0, 0], [0] * N_SLICES)
+    test.check("a slice without the CCA flag is clear", m.busy == [0, 1, 0, 0])
 
     # the bit and the reset in the window
     m = CcaDecision(revision="B")
@@ -186,7 +207,19 @@ def run_carrier_test(test):
         busy.append(cca.busy[alloc.cca_slice])
     test.check("the CCA takes slice 0 with a retune", alloc.cca_slice == 0 and alloc.uses[0] == 1 << USE_CCA)
     test.check("the old channel's preamble is not counted", busy[-1] == 0)
-    test.check("no slice keeps a record", cca.heard == [0, 0, 0, 0])
+    test.check("no record is kept", cca.heard == 0)
+
+    # random windows, one at a time: the shared record against a record per slice
+    print("shared record")
+    rng = random.Random(5)
+    gen = Generator(rng, "B")
+    records = [0] * N_SLICES
+    same = True
+    for _ in range(20000):
+        energy, threshold, sense, preamble, receiving, flags, retune = gen.cycle()
+        expected = per_slice_busy(records, energy, threshold, sense, preamble, flags, retune)
+        same = same and gen.model.busy == expected
+    test.check("one record gives the busy flags of one per slice", same)
 
 
 class Generator:
@@ -194,15 +227,18 @@ class Generator:
 
     def __init__(self, rng, revision="base"):
         self.rng = rng
+        self.revision = revision
         self.control = CcaControl(revision)
         self.model = CcaDecision(revision=revision)
         self.slice = 0
         self.left = 0
         self.first = False
+        self.ended = False
 
     def cycle(self):
         rng = self.rng
-        if self.left == 0 and rng.random() < 0.2:
+        # From revision B on a window never follows the last one in the next cycle, since a transmit takes far longer.
+        if self.left == 0 and rng.random() < 0.2 and not (self.revision == "B" and self.ended):
             self.slice = rng.randrange(N_SLICES)
             self.left = rng.randrange(2, 40)
             self.first = True
@@ -215,6 +251,7 @@ class Generator:
         flags = [int(self.left > 0 and k == self.slice) for k in range(N_SLICES)]
         retune = [int(self.first and k == self.slice and rng.random() < 0.5) for k in range(N_SLICES)]
         self.first = False
+        self.ended = self.left == 1
         self.left = max(0, self.left - 1)
         inputs = (energy, threshold, self.control.carrier_sense, preamble, receiving, flags, retune)
         self.model.step(*inputs)
@@ -225,14 +262,20 @@ def write_vectors(path, seed, cycles, command, revision="base"):
     gen = Generator(random.Random(seed), revision)
     with open(path, "w") as out:
         out.write(f"# generated by: {command}\n")
-        for _ in range(cycles):
+        for n in range(cycles):
+            # revision B resets the record now and then, in and out of windows
+            if revision == "B" and n % 1000 == 999:
+                out.write("reset\n")
+                gen.model.reset()
             energy, threshold, sense, preamble, receiving, flags, retune = gen.cycle()
             m = gen.model
             packed = sum(e << (16 * k) for k, e in enumerate(energy))
             fields = [f"{packed:016x}", f"{threshold:04x}", f"{sense:x}"]
-            fields += [f"{alloc_model.bits(v):x}" for v in (preamble, receiving, flags, retune, m.busy)]
             if revision == "B":
-                fields.append(f"{alloc_model.bits(m.heard):x}")
+                fields += [f"{alloc_model.bits(v):x}" for v in (preamble, flags, retune, m.busy)]
+                fields.append(f"{m.heard:x}")
+            else:
+                fields += [f"{alloc_model.bits(v):x}" for v in (preamble, receiving, flags, retune, m.busy)]
             out.write(" ".join(fields) + "\n")
     print(f"wrote {cycles} vectors to {path}")
 
