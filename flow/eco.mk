@@ -15,7 +15,7 @@ ECO_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) $(wildcar
   doc/interface.rst
 ECO_LIBS := $(CELL_LIB) $(SRAM_LIBS)
 
-ECO_TARGETS := src synth equiv gds check-final check-gds-layers check-eco-room scan-shift reset-x own-checks views
+ECO_TARGETS := src synth equiv equiv-bad gds check-final check-gds-layers check-eco-room scan-shift reset-x own-checks views
 .PHONY: $(ECO_REVISIONS) $(foreach t,$(ECO_TARGETS),$(addsuffix -$(t),$(ECO_REVISIONS)))
 
 # $(1) revision
@@ -79,13 +79,35 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/merge_gds.py
 	  -o $$@ > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
 	@tail -3 $(BUILD)/$(1)/gds.log
 
-# Equivalence of the changed database's netlist with the patched RTL
+# Equivalence of the changed database's netlist with the patched RTL, in two proofs: the patched synthesis
+# against the RTL, with the synthesis stages as hints, and the database's netlist against that synthesis
 $(1)-equiv: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/synth.v
-	@rm -rf $$(realpath $(BUILD)/$(1))/equiv && mkdir -p $$(realpath $(BUILD)/$(1))/equiv/in
-	cp $(BUILD)/$(1)/ref.v $(BUILD)/$(1)/ref.v.boxes $$(realpath $(BUILD)/$(1))/equiv/in/
-	cp -r $(BUILD)/$(1)/stages $$(realpath $(BUILD)/$(1))/equiv/in/stages
-	python3 scripts/remove_ports.py $(BUILD)/$(1)/final.v $$(realpath $(BUILD)/$(1))/equiv/in/scan.v scan_out
-	$$(call equiv_run,$$(realpath $(BUILD)/$(1))/equiv)
+	@rm -rf $$(realpath $(BUILD)/$(1))/equiv && mkdir -p $$(realpath $(BUILD)/$(1))/equiv/synth/in $$(realpath $(BUILD)/$(1))/equiv/final/in
+	@echo "equivalence of the synthesis of $(1) with its RTL"
+	cp $(BUILD)/$(1)/ref.v $(BUILD)/$(1)/ref.v.boxes $$(realpath $(BUILD)/$(1))/equiv/synth/in/
+	cp -r $(BUILD)/$(1)/stages $$(realpath $(BUILD)/$(1))/equiv/synth/in/stages
+	python3 scripts/remove_ports.py $(BUILD)/$(1)/synth.v $$(realpath $(BUILD)/$(1))/equiv/synth/in/scan.v scan_out
+	$$(call equiv_run,$$(realpath $(BUILD)/$(1))/equiv/synth)
+	@echo "equivalence of the routed netlist of $(1) with its synthesis"
+	python3 scripts/remove_ports.py $(BUILD)/$(1)/synth.v $$(realpath $(BUILD)/$(1))/equiv/final/in/ref.v scan_out
+	cp $(BUILD)/$(1)/ref.v.boxes $$(realpath $(BUILD)/$(1))/equiv/final/in/
+	python3 scripts/remove_ports.py $(BUILD)/$(1)/final.v $$(realpath $(BUILD)/$(1))/equiv/final/in/scan.v scan_out
+	$$(call equiv_run,$$(realpath $(BUILD)/$(1))/equiv/final)
+
+# See the second proof fail on the start database's netlist, which lacks the change
+$(1)-equiv-bad: $(ECO_START_$(1))/final.v $(BUILD)/$(1)/synth.v
+	@rm -rf $$(realpath $(BUILD)/$(1))/equiv/bad && mkdir -p $$(realpath $(BUILD)/$(1))/equiv/bad/in
+	@echo "equivalence of the unchanged netlist with the synthesis of $(1), which must fail"
+	@python3 scripts/remove_ports.py $(BUILD)/$(1)/synth.v $$(realpath $(BUILD)/$(1))/equiv/bad/in/ref.v scan_out
+	@cp $(BUILD)/$(1)/ref.v.boxes $$(realpath $(BUILD)/$(1))/equiv/bad/in/
+	@python3 scripts/remove_ports.py $(ECO_START_$(1))/final.v $$(realpath $(BUILD)/$(1))/equiv/bad/in/scan.v scan_out
+	@if $(MAKE) --no-print-directory $(1)-equiv-bad-run > $(BUILD)/$(1)/equiv/bad.log 2>&1; then \
+	  echo "equivalence passed a netlist without the change"; exit 1; fi
+	@grep -h 'Verdict' $$(realpath $(BUILD)/$(1))/equiv/bad/equiv.log | cut -c1-160
+	@! grep -q 'Verdict: EQUIVALENT' $$(realpath $(BUILD)/$(1))/equiv/bad/equiv.log
+
+$(1)-equiv-bad-run:
+	$$(call equiv_run,$$(realpath $(BUILD)/$(1))/equiv/bad)
 
 # Own checks of the revision: floorplan and scan targets, TopMetal2, the ECO allowances, scan shift with the
 # new chain lengths, and the four-state reset check of the patched RTL
@@ -125,7 +147,7 @@ $(1)-reset-x: $(BUILD)/$(1)/design.json $(BENCH_SRAMS) tests/reset/reset_x_tb.sv
 	@test "$$$$(tail -1 $(BUILD)/$(1)/reset/reset_x.log)" = "RESET X PASS" || { echo "reset-x: no RESET X PASS"; exit 1; }
 	@grep -E '^RESET X' $(BUILD)/$(1)/reset/reset_x.log
 
-$(1)-own-checks: $(1)-check-final $(1)-check-gds-layers $(1)-check-eco-room $(1)-scan-shift $(1)-reset-x $(1)-equiv
+$(1)-own-checks: $(1)-check-final $(1)-check-gds-layers $(1)-check-eco-room $(1)-scan-shift $(1)-reset-x $(1)-equiv $(1)-equiv-bad
 
 # Hand-off views of the revision, each corner in a session of its own
 $(BUILD)/$(1)/views/$(DESIGN)_%.lib: private B := $(BUILD)/$(1)
