@@ -49,10 +49,10 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/design.json $(SDC_FILES) tools/synth.tcl to
 	$$(call synth_run,$(BUILD)/$(1),$(SDC),$$(addprefix $(BUILD)/$(1)/src/,$(RTL_FILES)))
 
 # Difference of the patched netlist against the database's own netlist
-$(BUILD)/$(1)/change.tcl: $(BUILD)/$(1)/synth.v $(ECO_START_$(1))/final.v scripts/eco_diff.py
+$(BUILD)/$(1)/change.tcl: $(BUILD)/$(1)/synth.v $(ECO_START_$(1))/final.v scripts/eco_diff.py $(wildcard eco/$(1).exact)
 	@echo "netlist difference of $(1)"
 	$(PINNED) python3 scripts/eco_diff.py --base $(ECO_START_$(1))/final.v --changed $(BUILD)/$(1)/synth.v \
-	  $(foreach l,$(ECO_LIBS),--liberty $(l)) --inserted 'scan_out*' --tag $(1) --out $$@ > $(BUILD)/$(1)/eco_diff.log 2>&1 \
+	  $(foreach l,$(ECO_LIBS),--liberty $(l)) --inserted 'scan_out*' $(if $(wildcard eco/$(1).exact),--exact eco/$(1).exact) --tag $(1) --out $$@ > $(BUILD)/$(1)/eco_diff.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/eco_diff.log; exit 1; }
 	@grep -E 'endpoints|new gates|new register' $(BUILD)/$(1)/eco_diff.log
 

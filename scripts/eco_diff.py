@@ -18,12 +18,14 @@ PORT = re.compile(r'^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;'
 REGISTER_SUFFIX = re.compile(r'\$_\w+_$')
 BIT_INDEX = re.compile(r'\[(\d+)\]')
 
-# Simulation words: uniform, biased to 1, biased to 0, and words in which every register holds nearly the
-# same value bit by bit, so that comparisons between registers come out true as often as false
+# Simulation words: uniform; strongly and mildly biased to 1 and to 0, so that long carries and wide ANDs occur;
+# and words in which every register holds nearly the same value bit by bit, so that comparisons between
+# registers come out true as often as false
 WORDS_UNIFORM = 16
-WORDS_BIASED = 8
-WORDS_ALIKE = 32
-WORDS = WORDS_UNIFORM + 2 * WORDS_BIASED + WORDS_ALIKE
+WORDS_STRONG = 8
+WORDS_MILD = 4
+WORDS_ALIKE = 24
+WORDS = WORDS_UNIFORM + 2 * WORDS_STRONG + 2 * WORDS_MILD + WORDS_ALIKE
 VECTORS = 64 * WORDS
 
 # A net that is 1 (or 0) in fewer vectors than this is not matched with another net
@@ -53,17 +55,21 @@ SHARED = [random_words(f'shared {index}', WORDS_ALIKE) for index in range(64)]
 
 def leaf_words(key):
     """The same random values for the same leaf in both netlists"""
+    def biased(tag, count, rounds, towards_one):
+        words = random_words(f'{key} {tag} 0', count)
+        for round_number in range(1, rounds):
+            other = random_words(f'{key} {tag} {round_number}', count)
+            words = words | other if towards_one else words & other
+        return words
     uniform = random_words(key + ' uniform', WORDS_UNIFORM)
-    ones = np.full(WORDS_BIASED, np.uint64(2**64 - 1), dtype=np.uint64)
-    zeros = np.zeros(WORDS_BIASED, dtype=np.uint64)
-    for round_number in range(3):
-        ones &= ~random_words(f'{key} high {round_number}', WORDS_BIASED) | random_words(f'{key} high x {round_number}', WORDS_BIASED)
-        zeros |= random_words(f'{key} low {round_number}', WORDS_BIASED) & random_words(f'{key} low x {round_number}', WORDS_BIASED)
+    strong_ones = biased('strong ones', WORDS_STRONG, 5, True)
+    strong_zeros = biased('strong zeros', WORDS_STRONG, 5, False)
+    mild_ones = biased('mild ones', WORDS_MILD, 2, True)
+    mild_zeros = biased('mild zeros', WORDS_MILD, 2, False)
     index = BIT_INDEX.findall(key)
     shared = SHARED[int(index[-1]) % 64 if index else 0]
-    flips = random_words(key + ' flip a', WORDS_ALIKE) & random_words(key + ' flip b', WORDS_ALIKE) \
-        & random_words(key + ' flip c', WORDS_ALIKE) & random_words(key + ' flip d', WORDS_ALIKE)
-    return np.concatenate([uniform, ones, zeros, shared ^ flips])
+    flips = biased('flip', WORDS_ALIKE, 4, False)
+    return np.concatenate([uniform, strong_ones, strong_zeros, mild_ones, mild_zeros, shared ^ flips])
 
 
 def read_liberty(paths):
@@ -185,9 +191,12 @@ class Netlist:
 FUNCTIONS = {}
 
 
+def ones(words):
+    return int(sum(bin(int(w)).count('1') for w in words))
+
+
 def matchable(words):
-    ones = int(sum(bin(int(w)).count('1') for w in words))
-    return MIN_ONES <= ones <= VECTORS - MIN_ONES
+    return MIN_ONES <= ones(words) <= VECTORS - MIN_ONES
 
 
 def main():
@@ -200,6 +209,8 @@ def main():
     parser.add_argument('--inserted', action='append', default=[],
                         help='output ports that the layout drives and the RTL ties (scan outputs), left alone')
     parser.add_argument('--out', required=True, help='Tcl file with the change')
+    parser.add_argument('--exact', help='file of endpoints (register pin) whose new cones are copied down to '
+                        'registers and ports, reusing no gate, and of nets (net NAME) never reused')
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -258,7 +269,13 @@ def main():
     # Copy each changed cone from the changed netlist, down to nets whose function the base already has
     new_cells = {}
     net_refs = {}
+    exact_memo = {}
     inverters = []
+    counter = [0]
+
+    def new_net_name():
+        counter[0] += 1
+        return f'{args.tag}_net_{counter[0]}'
 
     def base_reference(base_net):
         if base_net in base.inputs:
@@ -283,44 +300,105 @@ def main():
             words = changed.value(net).tobytes()
             if sequential and key in base_registers:
                 ref = base_reference(base_outputs[(base_registers[key], pin)])
-            elif not sequential and words in base_by_value:
+            elif not sequential and reuse[0] and words in base_by_value:
                 base_net, inverted = base_by_value[words]
                 ref = base_reference(base_net)
                 if inverted:
-                    output = ['new', f'{args.tag}_net_{len(net_refs)}']
+                    output = ['new', new_net_name()]
                     inverters.append({'name': f'{args.tag}_inv_{len(inverters)}', 'cell': args.inverter,
                                       'sequential': False, 'pins': {'A': ref, 'Y': output}})
                     ref = output
             else:
-                ref = ['new', f'{args.tag}_net_{len(net_refs)}']
+                key = (name, reuse[0]) if not sequential else name
+                if key in new_cells:
+                    raise SystemExit(f'eco diff: {name} copied, but its output {net} has no reference')
+                ref = ['new', new_net_name()]
                 net_refs[net] = ref
                 copy(name)
                 return ref
         net_refs[net] = ref
         return ref
 
+    def exact_reference(net):
+        """Reference a net through a copy of its cone that reuses only registers, ports and exact copies"""
+        saved = dict(net_refs)
+        exact_refs = {n: r for n, r in exact_memo.items()}
+        net_refs.clear()
+        net_refs.update(exact_refs)
+        ref = reference(net)
+        exact_memo.update(net_refs)
+        net_refs.clear()
+        net_refs.update(saved)
+        return ref
+
     def copy(name):
-        if name in new_cells:
-            return
         cell, connections, sequential = changed.instances[name]
-        new_name = register_key(name) if sequential else f'{args.tag}_{name}'
+        key = name if sequential else (name, reuse[0])
+        if key in new_cells:
+            return
+        if sequential:
+            new_name = register_key(name)
+        else:
+            new_name = f'{args.tag}_{name}' if reuse[0] else f'{args.tag}_exact_{name}'
         entry = {'name': new_name, 'cell': cell, 'sequential': sequential, 'pins': {}}
-        new_cells[name] = entry
+        new_cells[key] = entry
         for pin, net in sorted(connections.items()):
             if changed.is_output(cell, pin) and net not in net_refs:
-                net_refs[net] = ['new', f'{args.tag}_net_{len(net_refs)}']
+                net_refs[net] = ['new', new_net_name()]
         for pin, net in sorted(connections.items()):
             entry['pins'][pin] = net_refs[net] if changed.is_output(cell, pin) else reference(net)
 
+    exact = set()
+    banned = set()
+    if args.exact:
+        for line in open(args.exact):
+            fields = line.split('#')[0].split()
+            if len(fields) == 2 and fields[0] == 'net':
+                banned.add(fields[1])
+            elif len(fields) == 2:
+                exact.add((fields[0], fields[1]))
+            elif fields:
+                raise SystemExit(f'eco diff: line not understood in {args.exact}: {line.strip()}')
+        print(f'eco diff: {len(exact)} endpoints copied whole, reusing no gate; {len(banned)} nets never reused')
+    reuse = [True]
+
+    # The nets between each changed endpoint and the gate that drives it change or die, so nothing may reuse them
+    changing = set()
+    for owner, pin in differing:
+        if owner == 'port':
+            continue
+        net = base.instances[base_registers[owner]][1][pin]
+        while net in base.driver:
+            changing.add(net)
+            name, driver_pin = base.driver[net]
+            cell, connections, sequential = base.instances[name]
+            if sequential or cell.rsplit('_', 1)[0] not in ('sg13g2_buf', 'sg13g2_dlygate4sd3', 'sg13g2_dlygate4sd1'):
+                break
+            net = connections['A']
+    for key in [k for k, (net, inverted) in base_by_value.items() if net in changing or net in banned]:
+        del base_by_value[key]
+
+    # Connect each changed endpoint to its new cone, and copy each new register
     for key in added:
         copy(changed_registers[key])
+    for key in added:
+        cell, connections, sequential = changed.instances[changed_registers[key]]
+        for pin, net in connections.items():
+            if changed.is_output(cell, pin):
+                exact_memo[net] = net_refs[net]
     rewires = []
     for owner, pin in differing:
         if owner == 'port':
             rewires.append(['port', pin, reference(pin)])
-        else:
-            cell, connections, sequential = changed.instances[changed_registers[owner]]
-            rewires.append([base_registers[owner], pin, reference(connections[pin])])
+            continue
+        cell, connections, sequential = changed.instances[changed_registers[owner]]
+        new_net = connections[pin]
+        if (owner, pin) in exact:
+            reuse[0] = False
+            rewires.append([base_registers[owner], pin, exact_reference(new_net)])
+            reuse[0] = True
+            continue
+        rewires.append([base_registers[owner], pin, reference(new_net)])
 
     entries = list(new_cells.values()) + inverters
     gates = sum(1 for e in entries if not e['sequential'])
