@@ -35,6 +35,11 @@ save_stage eco_route
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_corners eco_route
 
+# Hold the allocator's loop to its own slack floor, by a larger setup uncertainty at its registers
+set loop_pins [get_pins -of_objects [get_cells $eco_loop_registers] -filter "lib_pin_name == CLK"]
+set_clock_uncertainty -setup [expr {$setup_uncertainty + $eco_loop_slack_min}] $loop_pins
+puts "eco: [llength $loop_pins] allocator registers held to $eco_loop_slack_min ns of slack into them"
+
 # Repair setup and hold where the change missed, and route the repaired nets again
 set setup_slack [expr {1e9 * [sta::worst_slack_cmd max]}]
 set hold_slack  [expr {1e9 * [sta::worst_slack_cmd min]}]
