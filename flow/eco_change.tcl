@@ -21,6 +21,9 @@ source $::env(ECO_CHANGE)
 puts "eco: [apply_change $eco_cells $eco_rewires] cells added from [file tail $::env(ECO_CHANGE)], [llength $eco_rewires] endpoints connected again"
 join_scan_chains
 puts "eco: [sweep_dead_logic] cells of the old cones removed"
+set listing [open $out_dir/eco_removed.txt w]
+puts $listing [join [lsort $::eco_removed_cells] "\n"]
+close $listing
 global_connect
 
 # Place the new cells in free rows, every other cell held
@@ -79,6 +82,13 @@ dict for {name place} $places_before {
   }
 }
 puts "eco: $added cells added, $removed removed, [count_moved $places_before] moved, against the start without fill"
+set listing [open $out_dir/eco_moved.txt w]
+dict for {name place} $places_after {
+  if {[dict exists $places_before $name] && [lrange [dict get $places_before $name] 1 2] ne [lrange $place 1 2]} {
+    puts $listing $name
+  }
+}
+close $listing
 
 # Fill the rows again
 filler_placement $fill_cells
