@@ -727,6 +727,74 @@ index:
      -
      - PSDU, little endian, ``tkeep`` on the last beat, which carries ``tlast``
 
+Receiver performance
+--------------------
+
+The figures below hold for 2-FSK with a modulation index of 0.5 (a deviation
+of a quarter of the bit rate) in white Gaussian noise at the converter input.
+Eb/N0 is taken at the converter. For a carrier of amplitude A (LSB) and noise
+of standard deviation sigma in each of I and Q::
+
+  Eb/N0 = A^2 * (30 MHz / bit rate) / (2 * sigma^2)
+
+A carrier of amplitude 200 at 300 kb/s is thus at 40 dB with sigma = 14.1.
+The slice runs with ``RX_MODE.preamble_bits`` = 16 and ``sfd_timeout`` = 100.
+Frames have a 32-bit preamble and a random PSDU unless the table says
+otherwise. A frame is in error when it is lost or its PHR or PSDU differs from
+what was sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - condition
+     - 50 kb/s
+     - 300 kb/s
+   * - frame error rate
+     - Eb/N0 40 dB, 256-byte PSDU
+     - below 2%
+     - below 2%
+   * - frame error rate with timing steps
+     - as above, with the sender's symbol phase a quarter symbol later every 256 PSDU bits (7 steps)
+     - below 10%
+     - below 2%
+   * - acquisition
+     - Eb/N0 40 dB, a preamble of exactly 16 bits, any symbol phase
+     - no frame lost
+     - no frame lost
+   * - bit-rate offset
+     - Eb/N0 40 dB, 2,047-byte PSDU at +300 ppm and at -300 ppm
+     - received
+     - received
+   * - late timing step
+     - a quarter symbol, no noise
+     - recovered within 19 symbols
+     - recovered within 18 symbols
+   * - early timing step
+     - a fifth of a symbol, no noise
+     - recovered within 18 symbols
+     - recovered within 15 symbols
+
+A step is recovered when the timing loop sees a sign change of the
+discriminator at phase 0 of its ten samples per symbol again, as it did before
+the step. The loop does not correct a sign change that falls on the middle
+three of the ten samples. A larger step can leave the sign changes there, and
+the slice then samples next to the symbol edges, where noise causes errors.
+Errors set in a few dB below 40 dB, where the timing loop begins to slip bits.
+At 32 dB about a third of the 256-byte frames are in error.
+
+``model/rx_performance.py`` derives every figure from the reference model
+(``model/demod_model.py``) with a fixed seed. Run it from the repository root::
+
+  python3 model/rx_performance.py
+
+It takes about three minutes, prints each result as it goes and ends with the
+table and ``figures hold`` (exit status 0), or ``FIGURES FAIL`` when a result
+misses it. An error rate is the 95% upper bound after 150 frames without an
+error (30 frames for the steps at 50 kb/s). The top-level testbench checks the
+300 kb/s figures in its run ``rxlong``, with all four slices receiving at once,
+and the frame error rate at 50 kb/s on a short frame.
+
 Sweep
 -----
 

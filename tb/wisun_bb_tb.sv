@@ -604,6 +604,9 @@ module wisun_bb_tb;
     int           spb;
     int           ppm;
     longint       bit_span;
+    int           step_first;
+    int           step_every;
+    longint       step_span;
     longint       elapsed;
     bit           bits[$];
     int           pos;
@@ -632,6 +635,33 @@ module wisun_bb_tb;
   real       cos_table[4096];
   bit [31:0] adc_noise;
   bit        adc_noise_on;
+  real       awgn_rms = 0.0;
+  bit [63:0] awgn_state = 64'h9E37_79B9_7F4A_7C15;
+
+  // Draw a uniform number in (0, 1] from a 64-bit xorshift generator
+  function automatic real awgn_uniform();
+    awgn_state ^= awgn_state << 13;
+    awgn_state ^= awgn_state >> 7;
+    awgn_state ^= awgn_state << 17;
+    return (real'(awgn_state[63:11]) + 1.0) / 9007199254740992.0;
+  endfunction
+
+  // Gaussian noise of unit variance in I and in Q, by Box-Muller
+  function automatic void awgn_pair(output real ni, output real nq);
+    real radius;
+    real angle;
+    radius = $sqrt(-2.0 * $ln(awgn_uniform()));
+    angle = 2.0 * 3.14159265358979 * awgn_uniform();
+    ni = radius * $cos(angle);
+    nq = radius * $sin(angle);
+  endfunction
+
+  // Length of the bit at pos in millionths of a sample, with the symbol-timing steps
+  function automatic longint bit_length(rf_frame f);
+    if (f.step_every > 0 && f.pos >= f.step_first && (f.pos - f.step_first) % f.step_every == 0)
+      return f.bit_span + f.step_span;
+    return f.bit_span;
+  endfunction
 
   function automatic void build_cos_table();
     foreach (cos_table[k]) cos_table[k] = $cos(2.0 * 3.14159265358979 * real'(k) / 4096.0);
@@ -646,6 +676,7 @@ module wisun_bb_tb;
   // carry noise between samples, which the block must ignore while adc_valid is low.
   always @(posedge clk_bb) begin
     real si, sq;
+    real ni, nq;
     int  vi, vq;
     adc_count = (adc_count + 1) % 4;
     if (adc_count == 0) begin
@@ -656,7 +687,7 @@ module wisun_bb_tb;
         longint  over;
         f = rf_active[k];
         f.elapsed += 1_000_000;
-        over = f.elapsed - f.bit_span;
+        over = f.elapsed - bit_length(f);
         f.phase += f.bits[f.pos] ? f.step_one : f.step_zero;
 
         // Give the part of the sample past a bit edge the next bit's frequency
@@ -678,6 +709,11 @@ module wisun_bb_tb;
         end
       end
       for (int k = rf_active.size() - 1; k >= 0; k--) if (rf_active[k].done) rf_active.delete(k);
+      if (awgn_rms > 0.0) begin
+        awgn_pair(ni, nq);
+        si += awgn_rms * ni;
+        sq += awgn_rms * nq;
+      end
       vi = int'($floor(si + 0.5));
       vq = int'($floor(sq + 0.5));
       if (vi > 2047) vi = 2047;
@@ -705,10 +741,12 @@ module wisun_bb_tb;
 
   // Start a frame: preamble, SFD, PHR and PSDU; want 1 = must be received, 0 = must not, 2 = either.
   // A bit-rate offset of ppm stretches every bit to (1 + ppm / 1e6) nominal bit periods, while the
-  // carrier and the sample clock stay exact.
+  // carrier and the sample clock stay exact. A symbol-timing step lengthens bit step_first and every
+  // step_every-th bit after it by step_samples converter samples (shortens them when negative).
   function automatic rf_frame rf_send(bit [1:0] plan, bit [7:0] number, int rate, int pre_bits,
                                       byte unsigned psdu[$], int want, int length = -1,
-                                      bit fcs32 = 0, real amp = 400.0, int ppm = 0);
+                                      bit fcs32 = 0, real amp = 400.0, int ppm = 0,
+                                      int step_first = 0, int step_every = 0, int step_samples = 0);
     rf_frame f;
     f = new;
     f.plan = plan;
@@ -723,6 +761,9 @@ module wisun_bb_tb;
 
     // Count the bit period in millionths of a sample
     f.bit_span = longint'(f.spb) * (1_000_000 + ppm);
+    f.step_first = step_first;
+    f.step_every = step_every;
+    f.step_span = longint'(step_samples) * 1_000_000;
     f.psdu = psdu;
     f.phr = {3'd0, fcs32, 1'b0, 11'(length >= 0 ? length : psdu.size())};
     for (int i = 0; i < pre_bits; i++) f.bits.push_back(~i[0]);
@@ -2132,10 +2173,113 @@ module wisun_bb_tb;
     expect_slice(0, {2'd3, 8'd5}, 3'b001, "unicast back on the receiving slice");
   endtask
 
+  // Weak frames are received at RX_EBN0_DB. For a frame of amplitude A with spb samples per bit,
+  // the noise in I and in Q has a standard deviation of A * sqrt(spb / (2 * Eb/N0)).
+  localparam real RX_EBN0_DB     = 40.0;
+  localparam real WEAK_AMPLITUDE = 200.0;
+
+  function automatic real awgn_for(real amp, int rate, real ebn0_db);
+    return amp * $sqrt(real'(samples_per_bit(rate)) / (2.0 * 10.0 ** (ebn0_db / 10.0)));
+  endfunction
+
+  function automatic void expect_slice_of(rf_frame f, int slice, string what);
+    if (f.received != 0 && f.slice != slice)
+      fail($sformatf("%s: frame on %s reported by slice %0d, expected %0d", what, chan_str(f.plan, f.number),
+                     f.slice, slice));
+  endfunction
+
+  // Sleep until shortly before a long frame's last bit, so that the waiting thread does not wake on
+  // every clock edge of it
+  task automatic sleep_until_end(rf_frame f);
+    real left_ns;
+    left_ns = real'(f.bits.size() - f.pos) * real'(f.bit_span) * 4.0e-6 * period_ns - 50000.0;
+    if (left_ns > 0.0) #(left_ns * 1ns);
+  endtask
+
+  // Start the second long frame, 300 ppm fast, on the broadcast channel once slice 1 has reported
+  // its two frames there
+  task automatic fast_frame_on_broadcast(output rf_frame f);
+    byte unsigned psdu[$];
+    int           taken;
+    taken = 0;
+    for (int i = 0; i < 10000 && taken < 2; i++) begin
+      wait_us(1);
+      taken = 0;
+      foreach (rf_log[k]) if (rf_log[k].plan == 1 && rf_log[k].number == 3 && rf_log[k].received) taken++;
+    end
+    if (taken < 2) fail("slice 1 reports no two frames on 1/3 before the -300 ppm frame");
+    random_psdu(psdu, 2047);
+    embed_sfd(psdu, 1500);
+    f = rf_send(1, 8'd3, 4, 32, psdu, 1, .ppm(-300));
+    note("2047-byte frame started at -300 ppm on 1/3");
+  endtask
+
+  // With slices 0 and 1 receiving the long frames, a broadcast listen on 2/7 takes slice 2 and the
+  // unicast listen, moved to 0/1, takes slice 3
+  task automatic listen_beside_long_frames();
+    bc_plan = 2;
+    reg_write(A_BC_DWELL, {own_bsi, 6'd0, 2'd2, 8'd255});
+    reg_write(A_SCHED_CTRL, 32'd3);
+    wait_uses(2, 3'b010, "broadcast listen on 2/7");
+    single_channel_plan(0, 8'd1, 503);
+    uc_plan = 0;
+    reg_write(A_UC_SCHED, {22'd0, 2'd0, 8'd1});
+    wait_uses(3, 3'b001, "unicast listen on 0/1");
+    expect_slice(2, {2'd2, 8'd7}, 3'b010, "broadcast listen beside two long frames");
+    expect_slice(3, {2'd0, 8'd1}, 3'b001, "unicast listen beside two long frames");
+  endtask
+
+  // Weak frames in noise. Slice 2 takes a 256-byte frame whose symbol phase steps a quarter symbol
+  // late every 256 bits, which the bit timing must recover before the next step. Slice 3 takes
+  // 2-byte frames with a preamble of exactly RX_MODE.preamble_bits. Each starts between 0.38 and
+  // 0.62 symbol off the bit grid of the frame before it, one sample later each time, so the bit
+  // timing must move by about half a symbol within every preamble.
+  task automatic weak_frames();
+    byte unsigned psdu[$];
+    rf_frame      stepped;
+    rf_frame      f;
+    longint       start;
+    bit [31:0]    d;
+
+    awgn_rms = awgn_for(WEAK_AMPLITUDE, 4, RX_EBN0_DB);
+    random_psdu(psdu, 256);
+    stepped = rf_send(2, 8'd7, 4, 32, psdu, 1, .amp(WEAK_AMPLITUDE), .step_first(64 + 256),
+                      .step_every(256), .step_samples(samples_per_bit(4) / 4));
+    note($sformatf("256-byte frame at Eb/N0 %0.0f dB with quarter-symbol steps on 2/7", RX_EBN0_DB));
+
+    start = bb_cycle;
+    for (int j = 0; j < 25; j++) begin
+      while (bb_cycle < start) @(posedge clk_bb);
+      random_psdu(psdu, 2);
+      f = rf_send(0, 8'd1, 4, 16, psdu, 1, .amp(WEAK_AMPLITUDE));
+      wait_frame(f);
+      expect_slice_of(f, 3, $sformatf("weak frame %0d", j));
+
+      // Start the next frame 70 symbols and 38 + j samples after this one
+      start = f.start_cycle + 70 * 400 + 4 * (38 + j);
+    end
+    wait_frame(stepped);
+    expect_slice_of(stepped, 2, "weak frame with timing steps");
+    awgn_rms = 0.0;
+
+    for (int k = 1; k < 4; k++) begin
+      read_slice(k, d);
+      if (d[23:16] != 0) fail($sformatf("SLICE_STATE %0d counts %0d dropped frames", k, d[23:16]));
+    end
+
+    // Unicast back on slice 0, broadcast off
+    uc_plan = 3;
+    reg_write(A_UC_SCHED, {22'd0, 2'd3, 8'd1});
+    reg_write(A_SCHED_CTRL, 32'd1);
+    wait_uses(0, 3'b001, "unicast back on slice 0");
+  endtask
+
   task automatic run_rxlong();
     byte unsigned psdu[$];
     rf_frame      f;
     rf_frame      g;
+    rf_frame      slow;
+    rf_frame      fast;
     bit [31:0]    d;
     int           drops;
     bit [15:0]    reference;
@@ -2143,6 +2287,7 @@ module wisun_bb_tb;
     // Input noise between samples costs simulation time over the long frame, and the other runs
     // check it
     adc_noise_on = 0;
+    awgn_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
     bring_up();
     listen_on(5);
     single_channel_plan(1, 8'd3, 501);
@@ -2154,15 +2299,22 @@ module wisun_bb_tb;
     wait_frame(f);
     reference = f.energy;
 
-    // The long frame comes 300 ppm slow, about five bits late at its end
+    // Two full-length frames at the ends of the bit-rate tolerance. The slow one is about five bits
+    // late at its end. The fast one starts on the broadcast channel once slice 1 is free again.
     random_psdu(psdu, 2047);
     embed_sfd(psdu, 1000);
-    f = rf_send(3, 5, 4, 32, psdu, 1, .ppm(300));
+    slow = rf_send(3, 5, 4, 32, psdu, 1, .ppm(300));
     note("2047-byte frame started at +300 ppm");
-    while (f.pos < f.sfd_end_bit + 24) @(posedge clk_bb);
-    slices_beside_frame(reference);
-    wait_frame(f, 200);
-    expect_energy(f, 0, reference, "2047-byte frame");
+    while (slow.pos < slow.sfd_end_bit + 24) @(posedge clk_bb);
+    fork
+      slices_beside_frame(reference);
+      fast_frame_on_broadcast(fast);
+    join
+    listen_beside_long_frames();
+    weak_frames();
+    sleep_until_end(slow);
+    wait_frame(slow, 200);
+    expect_energy(slow, 0, reference, "2047-byte frame at +300 ppm");
 
     // The energy is an average, so the window length leaves it unchanged. The preamble covers
     // two windows before the SFD ends. Slice 0 is retuned after each change, because a window
@@ -2193,7 +2345,7 @@ module wisun_bb_tb;
 
     // A frame that finds the buffer still full is dropped
     rx_hold = 1;
-    random_psdu(psdu, 96);
+    random_psdu(psdu, 40);
     f = rf_send(3, 5, 4, 32, psdu, 1);
     rf_wait(f);
     wait_us(30);
@@ -2208,14 +2360,20 @@ module wisun_bb_tb;
     rx_hold = 0;
     wait_frame(f, 50);
 
-    // The other rates
+    // The fast frame ends after the slow one
+    wait_frame(fast, 200);
+    expect_energy(fast, 1, reference, "2047-byte frame at -300 ppm");
+
+    // The other rates, 50 kb/s in noise at RX_EBN0_DB
     for (int rate = 0; rate < 4; rate++) begin
       rx_rate = rate;
       reg_write(A_RX_MODE, {16'd100, 8'd16, 5'd0, 3'(rate)});
+      awgn_rms = rate == 0 ? awgn_for(400.0, 0, RX_EBN0_DB) : 0.0;
       random_psdu(psdu, 3);
       f = rf_send(3, 5, rate, 32, psdu, 1);
       wait_frame(f, 100);
     end
+    awgn_rms = 0.0;
     check_frames_received();
   endtask
 
