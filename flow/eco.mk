@@ -15,7 +15,7 @@ ECO_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) $(wildcar
   doc/interface.rst
 ECO_LIBS := $(CELL_LIB) $(SRAM_LIBS)
 
-ECO_TARGETS := src synth equiv equiv-bad gds check-final check-gds-layers check-eco-room scan-shift reset-x own-checks views
+ECO_TARGETS := src synth equiv equiv-bad gds frozen-list check-final check-gds-layers check-eco-room scan-shift reset-x own-checks views
 .PHONY: $(ECO_REVISIONS) $(foreach t,$(ECO_TARGETS),$(addsuffix -$(t),$(ECO_REVISIONS)))
 
 # $(1) revision
@@ -147,7 +147,11 @@ $(1)-reset-x: $(BUILD)/$(1)/design.json $(BENCH_SRAMS) tests/reset/reset_x_tb.sv
 	@test "$$$$(tail -1 $(BUILD)/$(1)/reset/reset_x.log)" = "RESET X PASS" || { echo "reset-x: no RESET X PASS"; exit 1; }
 	@grep -E '^RESET X' $(BUILD)/$(1)/reset/reset_x.log
 
-$(1)-own-checks: $(1)-check-final $(1)-check-gds-layers $(1)-check-eco-room $(1)-scan-shift $(1)-reset-x $(1)-equiv $(1)-equiv-bad
+# The frozen table of the revision's sign-off must list exactly what its ECO added, removed and moved
+$(1)-frozen-list: $(BUILD)/$(1)/final.odb scripts/eco_except.py
+	python3 scripts/eco_except.py --check signoff/$(DESIGN)_$(1).toml $(BUILD)/$(1)
+
+$(1)-own-checks: $(1)-frozen-list $(1)-check-final $(1)-check-gds-layers $(1)-check-eco-room $(1)-scan-shift $(1)-reset-x $(1)-equiv $(1)-equiv-bad
 
 # Hand-off views of the revision, each corner in a session of its own
 $(BUILD)/$(1)/views/$(DESIGN)_%.lib: private B := $(BUILD)/$(1)
@@ -174,3 +178,8 @@ $(1)-views: $(BUILD)/$(1)/views/$(DESIGN)_slow.lib $(BUILD)/$(1)/views/$(DESIGN)
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_rules,$(revision))))
+
+# Write the revisions' frozen exceptions from their ECOs' lists
+.PHONY: eco-except
+eco-except: $(BUILD)/eco_a/final.odb $(BUILD)/eco_b/final.odb
+	$(foreach r,$(ECO_REVISIONS),python3 scripts/eco_except.py signoff/$(DESIGN)_$(r).toml $(BUILD)/$(r);)

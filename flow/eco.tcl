@@ -215,7 +215,8 @@ proc apply_change {cells rewires} {
     if {$sequential} {
       set master [string map [list sg13g2_ $::scan_twin_prefix] $master]
     }
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    # Escape bus brackets as the database writes the synthesized names, or the DEF reads them as bus bits
+    set inst [odb::dbInst_create $block [$db findMaster $master] [string map {[ \\[ ] \\]} $name]]
     if {$inst eq "NULL"} {
       error "eco: cannot create $name of $master"
     }
@@ -230,7 +231,7 @@ proc apply_change {cells rewires} {
   # Connect them
   foreach cell $cells {
     lassign $cell name master sequential pins
-    set inst  [$block findInst $name]
+    set inst  [$block findInst [string map {[ \\[ ] \\]} $name]]
     set place [dict get $places $name]
     foreach {pin ref} $pins {
       if {$sequential && $pin eq "CLK"} {
@@ -459,11 +460,11 @@ proc sweep_dead_logic {} {
   return $removed
 }
 
-# Legalize the new cells with every other cell held, and count the cells that moved
-proc place_new_cells {} {
+# Legalize the cells that the start did not have, with every other cell held
+proc place_new_cells {start} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::eco_new_cells $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start [$inst getName]]} {
       lappend held $inst
     }
   }

@@ -26,8 +26,11 @@ puts $listing [join [lsort $::eco_removed_cells] "\n"]
 close $listing
 global_connect
 
-# Place the new cells in free rows, every other cell held
-place_new_cells
+# Mend the fanout, slew and capacitance that the new loads cost, then place the new cells in free rows with
+# every other cell held
+estimate_parasitics -placement
+repair_design -max_utilization $max_utilization
+place_new_cells $places_before
 puts "eco: [count_moved $places_before] existing cells moved"
 
 # Route the changed nets again
@@ -47,20 +50,15 @@ puts "eco: [llength $loop_pins] allocator registers held to $eco_loop_slack_min 
 set setup_slack [expr {1e9 * [sta::worst_slack_cmd max]}]
 set hold_slack  [expr {1e9 * [sta::worst_slack_cmd min]}]
 puts [format "eco: worst setup %.3f ns, worst hold %.3f ns after routing" $setup_slack $hold_slack]
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < $eco_setup_margin || $hold_slack < 0} {
   set nets_before_repair [net_signatures]
   set cells_before_repair [cell_places]
   global_route -start_incremental
-  repair_timing -setup -max_utilization $max_utilization
+  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
   repair_timing -hold -hold_margin 0.0 -max_utilization $max_utilization
-  set ::eco_new_cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $cells_before_repair [$inst getName]]} {
-      lappend ::eco_new_cells $inst
-    }
-  }
-  place_new_cells
-  puts "eco: [llength $::eco_new_cells] repair cells, [unroute_changed_nets $nets_before_repair] nets to route again"
+  place_new_cells $cells_before_repair
+  set repair_cells [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $cells_before_repair]}]
+  puts "eco: $repair_cells repair cells, [unroute_changed_nets $nets_before_repair] nets to route again"
   global_route -end_incremental
   route_detailed eco_repair
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing

@@ -92,3 +92,5 @@ set eco_room           {u_slice_allocator.* 2000 u_cca_decision.* 1000}
 set eco_new_flops        {u_slice_allocator.* 4 u_cca_decision.* 2}
 set eco_leaf_fanout_max  8
 set eco_leaf_slew_max    0.15
+# Setup margin of the ECO's timing repair, for the difference between the flow's and sign-off's extraction
+set eco_setup_margin     0.1

@@ -11,11 +11,15 @@ gds = "build/eco_a/final.gds"
 [frozen]
 start = "build/wisun_bb/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The four hold flags join existing clock leaves, and the cells listed after them are the gates of the
-# replaced cones that the change left without a load; flow/eco_change.tcl removes them and lists them in
-# build/eco_a/eco_removed.txt
+# Written by scripts/eco_except.py from the ECO's lists: its new flops, the cells its repair moved, and the
+# gates of the replaced cones that the change left without a load
 except = [
-  "u_slice_allocator.held[*]",
+  "u_slice_allocator.held[0]",  # new flop on a clock leaf
+  "u_slice_allocator.held[1]",  # new flop on a clock leaf
+  "u_slice_allocator.held[2]",  # new flop on a clock leaf
+  "u_slice_allocator.held[3]",  # new flop on a clock leaf
+  "rebuffer8042",  # moved by the repair
+  "hold27554",  # moved by the repair
   "_053958_",
   "_054142_",
   "_064598_",

@@ -11,13 +11,11 @@ gds = "build/eco_b/final.gds"
 [frozen]
 start = "build/eco_a/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The carrier record and the carrier-sense bit join existing clock leaves, and the cells listed after them are the gates of the
-# replaced cones that the change left without a load; flow/eco_change.tcl removes them and lists them in
-# build/eco_b/eco_removed.txt. _091762_ was resized by the timing repair and moved 1.9 um to fit (eco_moved.txt).
+# Written by scripts/eco_except.py from the ECO's lists: its new flops, the cells its repair moved, and the
+# gates of the replaced cones that the change left without a load
 except = [
-  "_091762_",
-  "u_cca_decision.heard",
-  "u_config_registers.settings[40]",
+  "u_cca_decision.heard",  # new flop on a clock leaf
+  "u_config_registers.settings[40]",  # new flop on a clock leaf
   "_064626_",
   "_064627_",
   "_064628_",
