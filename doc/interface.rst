@@ -106,6 +106,45 @@ The streams follow AXI4-Stream: a beat moves in a cycle where ``tvalid`` and
 packet, where it marks the valid bytes from bit 0 upwards. Bytes are little
 endian: byte 0 of a beat is bits 7 to 0.
 
+Outputs while not valid
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every functional output has a defined value in every cycle, also while its
+qualifier is low. While ``rst_bb_n`` is asserted every ``clk_bb`` output is 0,
+and while ``rst_ring_n`` is asserted both ring outputs are 0. After the reset
+each output follows the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - qualifier
+     - value while the qualifier is low
+   * - ``synth_word``
+     - ``synth_load``
+     - the word of the last load (0 before the first)
+   * - ``dac_i``, ``dac_q``
+     - ``dac_valid``
+     - the last sample, until four cycles after the last sample of a frame,
+       and then 0 until the next frame
+   * - ``rx_axis_tdata``, ``rx_axis_tkeep``, ``rx_axis_tlast``,
+       ``rx_axis_tid``
+     - ``rx_axis_tvalid``
+     - the last beat offered (0 before the first)
+   * - ``ring_out_data``
+     - ``ring_out_valid``
+     - the byte that ``ring_in_data`` carried two ``clk_ring`` cycles before,
+       except in the cycle after the hop count 0 of a request that the node
+       takes, which carries 0xFF
+   * - ``scan_out``
+     - ``scan_en``
+     - no defined value in functional mode, since the chains are stitched
+       after placement
+
+The qualifiers themselves (``synth_load``, ``dac_valid``, ``rx_axis_tvalid``,
+``ring_out_valid``) and ``tx_axis_tready`` are described with their interfaces
+and under Resets.
+
 Resets
 ------
 

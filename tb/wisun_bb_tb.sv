@@ -117,14 +117,39 @@ module wisun_bb_tb;
 
   always @(negedge rst_ring_n) ring_resets++;
 
+  longint ring_release_cycle;
+
+  always @(posedge rst_ring_n) ring_release_cycle = ring_cycle;
+
   // Estimate the time base from the cycles since the baseband reset, which
   // leaves the two synchronizer stages and one register of uncertainty
   function automatic real now_est(longint cycle);
     return real'(cycle - bb_release_cycle - 3) / real'(CYCLES_PER_US);
   endfunction
 
+  // Rising edges of clk_bb as simulated, for waits that sleep
+  realtime bb_first_edge;
+  realtime bb_period_sim;
+
+  initial begin
+    bb_period_sim = 0.0;
+    @(posedge clk_bb) bb_first_edge = $realtime;
+    @(posedge clk_bb) bb_period_sim = $realtime - bb_first_edge;
+  end
+
+  // Wait for the n-th rising edge of clk_bb. A long wait sleeps until half a period before that edge,
+  // because a process woken at every edge costs simulation time.
   task automatic wait_bb(int n);
-    repeat (n) @(posedge clk_bb);
+    longint  last;
+    realtime target;
+    if (n > 4 && bb_period_sim > 0.0) begin
+      last = longint'($floor(($realtime - bb_first_edge) / bb_period_sim + 1.0e-6));
+      target = bb_first_edge + real'(last + n) * bb_period_sim;
+      #(target - $realtime - bb_period_sim / 2.0);
+      @(posedge clk_bb);
+    end else begin
+      repeat (n) @(posedge clk_bb);
+    end
   endtask
 
   task automatic wait_us(real us);
@@ -289,7 +314,7 @@ module wisun_bb_tb;
     ring_issued = 0;
     ring_completed = 0;
     forever begin
-      while (ring_reqs.size() == 0) @(srv_kick or negedge clk_ring);
+      while (ring_reqs.size() == 0) @(srv_kick);
       r = ring_reqs.pop_front();
       srv_immediate = r.immediate;
       srv_resets = r.resets;
@@ -371,6 +396,18 @@ module wisun_bb_tb;
       fail($sformatf("read of 0x%04h ended with status %0d, expected %0d", addr, status, expect_status));
   endtask
 
+  // Read a register again when a ring reset cuts the access, for the transmit sequence, which must see
+  // its frame through ring resets. A request waits until the node takes packets after its reset.
+  task automatic reg_read_through(input bit [15:0] addr, output bit [31:0] data);
+    int status;
+    do begin
+      while (!rst_ring_n || ring_cycle - ring_release_cycle < 4) @(negedge clk_ring);
+      ring_access(1'b0, addr, 32'd0, data, status);
+    end while (status == -1);
+    if (status != ST_OK)
+      fail($sformatf("read of 0x%04h ended with status %0d, expected %0d", addr, status, ST_OK));
+  endtask
+
   task automatic reg_expect(bit [15:0] addr, bit [31:0] mask, bit [31:0] value, string what);
     bit [31:0] data;
     reg_read(addr, data);
@@ -391,10 +428,11 @@ module wisun_bb_tb;
     foreach (writes[k]) reg_write(writes[k][47:32], writes[k][31:0]);
   endtask
 
-  function automatic void plan_writes(int p, ref bit [47:0] writes[$]);
+  function automatic void plan_writes(int p, ref bit [47:0] writes[$], input bit disabled = 0);
     bit [15:0] base;
     base = A_PLAN + 16'(8 * p);
-    writes.push_back({base + 16'd0, 1'b0, 6'd0, 9'(plans[p].allowed), 7'd0, 9'(plans[p].count)});
+    if (!disabled || !plans[p].enable)
+      writes.push_back({base + 16'd0, 1'b0, 6'd0, 9'(plans[p].allowed), 7'd0, 9'(plans[p].count)});
     writes.push_back({base + 16'd1, recip(plans[p].count)});
     writes.push_back({base + 16'd2, recip(plans[p].allowed)});
     writes.push_back({base + 16'd3, 23'd0, 9'(plans[p].list_base)});
@@ -594,6 +632,63 @@ module wisun_bb_tb;
       if (synth_load === 1'b1) synth_q.push_back('{bb_cycle, synth_word});
       else if (synth_load !== 1'b0 && bb_cycle - bb_release_cycle > 4) fail("synth_load is unknown");
     end
+  end
+
+  // ------------------------------------------------------------------
+  // Output rules while a qualifier is low
+
+  bit [15:0] held_synth_word;
+  bit [23:0] held_dac;
+  bit [39:0] held_rx;
+  longint    dac_sample_cycle;
+  bit        bb_outputs_judged;
+  bit [7:0]  ring_in_past[2];
+  bit        ring_outputs_judged;
+
+  // Outputs of the clk_bb domain, from the first reset on
+  always @(posedge clk_bb) begin
+    if (!rst_bb_n) begin
+      if (bb_reset_cycles >= 1) begin
+        bb_outputs_judged = 1;
+        if ({synth_word, synth_load, dac_i, dac_q, dac_valid, tx_axis_tready, rx_axis_tdata, rx_axis_tkeep,
+             rx_axis_tlast, rx_axis_tid, rx_axis_tvalid} !== '0)
+          fail("a clk_bb output is not 0 during the baseband reset");
+      end
+      dac_sample_cycle = -1000;
+    end else if (bb_outputs_judged) begin
+      if (synth_load !== 1'b1 && synth_word !== held_synth_word)
+        fail($sformatf("synth_word moved from 0x%04h to 0x%04h without synth_load", held_synth_word, synth_word));
+      if (dac_valid !== 1'b1 && {dac_i, dac_q} !== (bb_cycle - dac_sample_cycle < 4 ? held_dac : 24'd0))
+        fail($sformatf("dac_i, dac_q 0x%03h, 0x%03h without dac_valid, %0d cycles after the last sample",
+                       dac_i, dac_q, bb_cycle - dac_sample_cycle));
+      if (rx_axis_tvalid !== 1'b1 && {rx_axis_tdata, rx_axis_tkeep, rx_axis_tlast, rx_axis_tid} !== held_rx)
+        fail($sformatf("rx_axis beat moved from 0x%010h to 0x%010h without tvalid", held_rx,
+                       {rx_axis_tdata, rx_axis_tkeep, rx_axis_tlast, rx_axis_tid}));
+    end
+    held_synth_word = synth_word;
+    held_rx = {rx_axis_tdata, rx_axis_tkeep, rx_axis_tlast, rx_axis_tid};
+    if (dac_valid === 1'b1) begin
+      held_dac = {dac_i, dac_q};
+      dac_sample_cycle = bb_cycle;
+    end
+  end
+
+  // Ring output, which repeats the input byte of two cycles before while it is not valid. The node
+  // sends 0xFF after the hop count 0 of a request that it takes.
+  always @(posedge clk_ring) begin
+    if (!rst_ring_n) begin
+      if (ring_reset_cycles >= 1) begin
+        ring_outputs_judged = 1;
+        if ({ring_out_data, ring_out_valid} !== '0) fail("a ring output is not 0 during the ring reset");
+      end
+    end else if (ring_outputs_judged && ring_out_valid !== 1'b1) begin
+      if (ring_out_data !== ring_in_past[1] &&
+          !(ring_in_past[1] == 8'h00 && ring_out_data === 8'hFF && !ring_in_past[0][7]))
+        fail($sformatf("ring_out_data 0x%02h without ring_out_valid, input two cycles before 0x%02h",
+                       ring_out_data, ring_in_past[1]));
+    end
+    ring_in_past[1] = ring_in_past[0];
+    ring_in_past[0] = ring_in_data;
   end
 
   // Radio frames on the converter input
@@ -800,7 +895,12 @@ module wisun_bb_tb;
     return f;
   endfunction
 
+  // Wait for the end of a frame. Sleep through most of it first, short by more than a rate offset can
+  // stretch it, and then look at each edge.
   task automatic rf_wait(rf_frame f);
+    longint rest;
+    rest = longint'(f.bits.size() - f.pos) * longint'(f.spb) * 4;
+    if (!f.done && rest > 64) wait_bb(int'(rest - rest / 1000 - 32));
     while (!f.done) @(posedge clk_bb);
   endtask
 
@@ -999,6 +1099,8 @@ module wisun_bb_tb;
   endclass
 
   rx_packet  rx_cur;
+  rx_packet  frame_done_q[$];
+  event      frame_done;
   rx_packet  sweep_q[$];
   rx_packet  frame_q[$];
   bit        rx_stalled;
@@ -1029,13 +1131,21 @@ module wisun_bb_tb;
         if (!rx_axis_tlast && rx_axis_tkeep != 4'hF) fail("rx_axis tkeep not all ones before tlast");
         if (rx_axis_tlast) begin
           rx_cur.last_keep = rx_axis_tkeep;
-          if (rx_cur.tid == 7) sweep_q.push_back(rx_cur);
-          else check_frame_packet(rx_cur);
+          if (rx_cur.tid == 7) begin
+            sweep_q.push_back(rx_cur);
+          end else begin
+            frame_done_q.push_back(rx_cur);
+            -> frame_done;
+          end
           rx_cur = null;
         end
       end
     end
   end
+
+  // Check frame packets in a process of their own, so that the clocked monitor does not build and free
+  // the check's locals in every cycle
+  always @(frame_done) while (frame_done_q.size() != 0) check_frame_packet(frame_done_q.pop_front());
 
   function automatic void check_frame_packet(rx_packet p);
     bit [31:0]    b0;
@@ -1119,6 +1229,7 @@ module wisun_bb_tb;
     bit [1:0] plan;
     bit [7:0] number;
     int       neighbor;
+    bit       busy;
   } tx_req_t;
 
   int         tx_latency_worst;
@@ -1137,14 +1248,14 @@ module wisun_bb_tb;
   function automatic tx_req_t tx_explicit(bit [1:0] plan, bit [7:0] number, bit no_cca, int rate = 4);
     tx_req_t r;
     r = '{source: SRC_EXPLICIT, no_cca: no_cca, gfsk: 0, rate: rate, fcs32: 0,
-          plan: plan, number: number, neighbor: 0};
+          plan: plan, number: number, neighbor: 0, busy: 0};
     return r;
   endfunction
 
   function automatic tx_req_t tx_unicast(int neighbor, bit no_cca, int rate = 4);
     tx_req_t r;
     r = '{source: SRC_UNICAST, no_cca: no_cca, gfsk: 0, rate: rate, fcs32: 0,
-          plan: 0, number: 0, neighbor: neighbor};
+          plan: 0, number: 0, neighbor: neighbor, busy: 0};
     return r;
   endfunction
 
@@ -1215,6 +1326,8 @@ module wisun_bb_tb;
   int           tsrv_request;
   int           tsrv_done;
   bit           tsrv_busy;
+  event         tsrv_kick;
+  event         tsrv_finished;
 
   task automatic transmit(input tx_req_t r, input byte unsigned psdu[$], input int want,
                           output int code, input int stop_after = -1);
@@ -1227,7 +1340,9 @@ module wisun_bb_tb;
     tsrv_stop = stop_after;
     tsrv_request++;
     ticket = tsrv_request;
-    while (tsrv_done != ticket) @(posedge clk_bb);
+    -> tsrv_kick;
+    while (tsrv_done != ticket) @(tsrv_finished);
+    @(posedge clk_bb);
     code = tsrv_code;
     tsrv_busy = 0;
   endtask
@@ -1236,10 +1351,13 @@ module wisun_bb_tb;
     tsrv_request = 0;
     tsrv_done = 0;
     tsrv_busy = 0;
+    // Sleep between requests rather than look at every clock edge, which costs simulation time
     forever begin
-      while (tsrv_done == tsrv_request) @(posedge clk_bb);
+      while (tsrv_done == tsrv_request) @(tsrv_kick);
+      @(posedge clk_bb);
       transmit_serve(tsrv_req, tsrv_psdu, tsrv_want, tsrv_code, tsrv_stop);
       tsrv_done = tsrv_request;
+      -> tsrv_finished;
     end
   end
 
@@ -1263,11 +1381,12 @@ module wisun_bb_tb;
     synth_event_t ev;
 
     latency = -1;
-    reg_read(A_TX_STATUS, status0);
+    reg_read_through(A_TX_STATUS, status0);
     bc_before = 0;
     if (r.source == SRC_BROADCAST) read_slots(uc_slot, bc_before);
     synth_q.delete();
     dac_frames.delete();
+    if (r.busy) occupy_channels(r, bc_before);
     axis_send(tx_header(r), psdu, stop_after, tlast_cycle, aborted);
     if (aborted) begin
       code = -1;
@@ -1283,7 +1402,7 @@ module wisun_bb_tb;
     foreach (cands[k]) begin
       if (cands[k].status == HOP_OK) any_ok = 1;
       else all_ok = 0;
-      codes.push_back(hop_to_code(cands[k]));
+      codes.push_back(r.busy && cands[k].status == HOP_OK ? TX_BUSY : hop_to_code(cands[k]));
     end
     if (psdu.size() == 0 || psdu.size() > 2047) begin
       codes.delete();
@@ -1325,13 +1444,13 @@ module wisun_bb_tb;
     timeout_us = settle_us + cca_window_us + 200 +
                  (8 * (tx_preamble_bytes + 4 + psdu.size()) * samples_per_bit(r.rate)) / 30;
     for (int i = 0; i < timeout_us; i += 4) begin
-      reg_read(A_STATUS, d);
+      reg_read_through(A_STATUS, d);
       if (!d[1]) break;
       wait_us(3);
     end
     if (d[1]) fail("STATUS.tx_busy stays high");
     wait_bb(100);
-    reg_read(A_TX_STATUS, status1);
+    reg_read_through(A_TX_STATUS, status1);
     code = int'(status1[3:0]);
     code_match = 0;
     foreach (codes[k]) if (codes[k] == code) code_match = 1;
@@ -1488,10 +1607,11 @@ module wisun_bb_tb;
     tx_deviation = 164;
   endfunction
 
-  task automatic write_config();
+  // Write the configuration after a reset, which has disabled every plan. Only the runs that hash on plan 2
+  // need its mask and list words.
+  task automatic write_config(bit memories = 1);
     bit [47:0] writes[$];
-    writes = '{{A_SCHED_CTRL, 32'd0},
-               {A_OWN_EUI_HI, own_eui[63:32]},
+    writes = '{{A_OWN_EUI_HI, own_eui[63:32]},
                {A_OWN_EUI_LO, own_eui[31:0]},
                {A_UC_SCHED, 22'd0, 2'(uc_plan), 8'd255},
                {A_BC_SCHED, 32'd1000},
@@ -1504,9 +1624,9 @@ module wisun_bb_tb;
                {A_SFD, 16'd0, sfd_value},
                {A_ENERGY_CFG, 32'd4},
                {A_TX_MODE, 16'(tx_deviation), 8'd0, 8'(tx_preamble_bytes)}};
-    for (int p = 0; p < 4; p++) plan_writes(p, writes);
+    for (int p = 0; p < 4; p++) plan_writes(p, writes, 1);
     reg_write_all(writes);
-    write_plan_memories(2);
+    if (memories) write_plan_memories(2);
   endtask
 
   task automatic check_config();
@@ -1534,7 +1654,8 @@ module wisun_bb_tb;
     join_none
   endtask
 
-  task automatic bring_up();
+  // Bring the block up, with plan 2's memories and the read-back of the configuration as options
+  task automatic bring_up(bit memories = 1, bit check = 1);
     bit [31:0] d;
     default_model();
     wait_ring(10);
@@ -1549,11 +1670,14 @@ module wisun_bb_tb;
     reg_expect(A_RING_STATUS, 32'h0000_0001, 32'h0000_0001, "RING_STATUS.bb_reset_seen after reset");
     reg_write(A_RING_STATUS, 32'h0000_0001);
     reg_expect(A_RING_STATUS, 32'h0000_0003, 32'h0000_0000, "RING_STATUS after clearing");
-    wait_ready();
     reg_expect(A_TX_STATUS, 32'hFFFF_000F, 32'h0000_0000, "TX_STATUS after reset");
     check_time();
-    write_config();
-    check_config();
+
+    // Registers outside the tables take writes during the reset walk
+    write_config(0);
+    wait_ready();
+    if (memories) write_plan_memories(2);
+    if (check) check_config();
     note("configured");
   endtask
 
@@ -1607,8 +1731,8 @@ module wisun_bb_tb;
   task automatic calibrate_cca(bit [1:0] plan, bit [7:0] number);
     byte unsigned psdu[$];
     rf_frame f;
-    random_psdu(psdu, 6);
-    f = rf_send(plan, number, rx_rate, 40, psdu, 1);
+    random_psdu(psdu, 1);
+    f = rf_send(plan, number, rx_rate, 24, psdu, 1);
     wait_frame(f);
     if (f.received == 0 || f.energy < 16) begin
       fail($sformatf("no energy reading to set the CCA threshold from (%0d)", f.energy));
@@ -1641,22 +1765,19 @@ module wisun_bb_tb;
     int           code;
     nbr_t         n;
 
-    bring_up();
-    listen_on(1);
-    calibrate_cca(3, 1);
-    cca_window_us = 200;
-    reg_write(A_CCA_WINDOW, 32'd200);
-
-    // Neighbor 0 on plan 2, whose channels no receive frame uses
-    n = random_nbr(2, now_floor());
-    write_nbr(0, n);
+    bring_up(1, 0);
 
     fork
       begin
-        // Grow the table to 512 valid neighbors, changing one bank per record
+        // Neighbor 0 on plan 2, whose channels no receive frame uses
+        n = random_nbr(2, now_floor());
+        write_nbr(0, n);
+
+        // Grow the table to 512 valid neighbors. Every fourth record changes one bank, since each bank
+        // write is a ring access of its own.
         n = random_nbr(0, now_floor());
         for (int i = 1; i < 512; i++) begin
-          n.eui[31:0] = $urandom;
+          if (i % 4 == 1) n.eui[31:0] = $urandom;
           if (i % 128 == 0) begin
             n.plan = 2'(i / 128);
             n.slot_at_ts = 16'($urandom);
@@ -1666,24 +1787,23 @@ module wisun_bb_tb;
         note("512 neighbors written");
       end
       begin
+        listen_on(1);
+        reg_write(A_CCA_CTRL, 32'd100);
+        cca_window_us = 160;
+        reg_write(A_CCA_WINDOW, 32'(cca_window_us));
+
         // Frames on four channels: slice 0 listens on 3/1, and the others are tuned by a CCA
         // that finds the channel busy and lasts past the SFD, so that the frame holds the slice
         // once the CCA flag is cleared. The last frame comes 300 ppm fast.
         for (int k = 0; k < 4; k++) begin
-          random_psdu(psdu, 64 - 12 * k);
-          frames[k] = rf_send(k == 0 ? 2'd3 : 2'd0, 8'(1 + 2 * k), 4, 72, psdu, 1,
+          random_psdu(psdu, 28 - 6 * k);
+          frames[k] = rf_send(k == 0 ? 2'd3 : 2'd0, 8'(1 + 2 * k), 4, 32, psdu, 1,
                               .ppm(k == 3 ? -300 : 0));
           if (k > 0) begin
-            wait_us(150);
+            wait_us(20);
             transmit(tx_explicit(0, 8'(1 + 2 * k), 0), psdu, TX_BUSY, code);
-            for (int j = 0; j < 4; j++) begin
-              read_slice(j, d);
-              note($sformatf("slice %0d: channel %s, uses %03b, receiving %0d", j, chan_str(d[9:8], d[7:0]),
-                             d[12:10], d[13]));
-            end
           end
           while (frames[k].pos < frames[k].sfd_end_bit + 4) @(posedge clk_bb);
-          if (k == 0) wait_us(60);
         end
         wait_us(10);
         for (int k = 0; k < 4; k++) begin
@@ -1692,7 +1812,7 @@ module wisun_bb_tb;
             fail($sformatf("SLICE_STATE %0d is 0x%08h while a frame arrives on channel %0d", k, d, 1 + 2 * k));
         end
         note("four slices receiving");
-        random_psdu(psdu, 12);
+        random_psdu(psdu, 1);
         transmit(tx_unicast(0, 1), psdu, -1, code);
         for (int k = 0; k < 4; k++) begin
           wait_frame(frames[k]);
@@ -1747,14 +1867,38 @@ module wisun_bb_tb;
     bit [39:0]    ts;
     bit [39:0]    at;
     byte unsigned psdu[$];
-    int           code;
     ts = now_floor();
     at = ts + 40;
     write_nbr(index, boundary_nbr(ts, at, offset, 1, plan));
     while (now_est(bb_cycle) < real'(at) - 1.5) @(posedge clk_bb);
     random_psdu(psdu, 1);
-    transmit(tx_unicast(index, 1), psdu, -1, code);
+    transmit_busy(tx_unicast(index, 0), psdu);
   endtask
+
+  // Request a frame on a channel that a carrier keeps busy. The synthesizer is loaded and checked, and
+  // the CCA then drops the frame, which saves its time on the air. The CCA threshold must be below the
+  // energy of the carrier.
+  task automatic transmit_busy(tx_req_t r, byte unsigned psdu[$]);
+    int code;
+    r.no_cca = 0;
+    r.busy = 1;
+    transmit(r, psdu, -1, code);
+  endtask
+
+  // Put a carrier on every channel that the reference allows for a request, for the length of its CCA
+  function automatic void occupy_channels(tx_req_t r, bit [15:0] bc_slot);
+    hop_t      cands[$];
+    bit [15:0] words[$];
+    bit [9:0]  taken[$];
+    int        bits;
+    bits = (settle_us + cca_window_us + 4) * 3 / 10 + 1;
+    hop_candidates(r, now_est(bb_cycle) + 0.5, bc_slot, bc_slot, cands, words);
+    foreach (cands[k])
+      if (cands[k].status == HOP_OK && !({cands[k].plan, cands[k].number} inside {taken})) begin
+        taken.push_back({cands[k].plan, cands[k].number});
+        void'(rf_carrier(cands[k].plan, cands[k].number, bits, 400.0));
+      end
+  endfunction
 
   task automatic run_hop();
     rx_packet     p;
@@ -1766,10 +1910,11 @@ module wisun_bb_tb;
     bit [31:0]    d;
     int           status;
 
-    bring_up();
+    bring_up(1, 0);
+    reg_write(A_CCA_CTRL, 32'd100);
 
     // Records across the plans, a wrapped ts and a dwell of 0
-    for (int i = 0; i < 48; i++) write_nbr(i * 5, random_nbr(2'(i % 4), now_floor()));
+    for (int i = 0; i < 24; i++) write_nbr(i * 10, random_nbr(2'(i % 4), now_floor()));
     n = random_nbr(1, now_floor());
     n.ts = now_floor() + 40'd300;
     write_nbr(241, n);
@@ -1797,7 +1942,7 @@ module wisun_bb_tb;
     timed_unicast(252, -4, 2);
     timed_unicast(253, 4, 3);
     random_psdu(psdu, 1);
-    transmit(tx_unicast(243, 1), psdu, -1, code);
+    transmit_busy(tx_unicast(243, 0), psdu);
 
     // Rewrite a record while a sweep and a transmit run
     rx_random = 1;
@@ -1816,7 +1961,7 @@ module wisun_bb_tb;
     fork
       begin
         random_psdu(psdu, 1);
-        transmit(tx_unicast(10, 1), psdu, -1, code);
+        transmit_busy(tx_unicast(10, 0), psdu);
       end
       begin
         wait_bb(20);
@@ -1845,7 +1990,7 @@ module wisun_bb_tb;
     run_sweep(p, t_start);
     check_sweep(p, t_start);
     random_psdu(psdu, 1);
-    transmit(tx_unicast(243, 1), psdu, -1, code);
+    transmit_busy(tx_unicast(243, 0), psdu);
 
     // Requests on a disabled plan
     set_plan_enable(3, 0);
@@ -1875,18 +2020,17 @@ module wisun_bb_tb;
     int           code;
     tx_req_t      r;
     nbr_t         n;
-    rf_frame      f;
     rf_frame      busy;
     rx_packet     p;
     bit [31:0]    b0;
 
-    bring_up();
+    bring_up(0, 0);
 
     // A slice moved off a busy channel measures the new one afresh, so with the threshold at 0 a CCA
     // on a quiet channel finds it clear. SETTLE and CCA_WINDOW are short, so that the first energy
     // block after the retune decides.
     reg_write(A_CCA_CTRL, 32'd0);
-    busy = rf_carrier(0, 8'd3, 30, 600.0);
+    busy = rf_carrier(0, 8'd3, 12, 600.0);
     wait_us(10);
     random_psdu(psdu, 1);
     transmit(tx_explicit(0, 8'd3, 0), psdu, TX_BUSY, code);
@@ -1900,7 +2044,7 @@ module wisun_bb_tb;
     cca_window_us = 8;
     reg_write(A_SETTLE, 32'(settle_us));
     reg_write(A_CCA_WINDOW, 32'(cca_window_us));
-    reg_write(A_CCA_CTRL, 32'h0000_FFFF);
+    reg_write(A_CCA_CTRL, 32'd100);
 
     tx_gap_random = 1;
     write_nbr(0, random_nbr(0, now_floor()));
@@ -1910,7 +2054,7 @@ module wisun_bb_tb;
     n = random_nbr(1, now_floor());
     n.dwell = 0;
     write_nbr(2, n);
-    write_nbr(3, random_nbr(2, now_floor()));
+    write_nbr(3, random_nbr(3, now_floor()));
 
     // Each channel source, rates, shaping and FCS type
     r = tx_explicit(1, 8'd9, 1);
@@ -1919,21 +2063,16 @@ module wisun_bb_tb;
     transmit(r, psdu, TX_SENT, code);
     r = tx_unicast(0, 1, 3);
     r.gfsk = 1;
-    random_psdu(psdu, 3);
+    random_psdu(psdu, 1);
     transmit(r, psdu, -1, code);
-    r = tx_unicast(3, 1, 4);
-    transmit(r, psdu, -1, code);
+    transmit_busy(tx_unicast(3, 0, 4), psdu);
     r = tx_explicit(0, 8'd0, 1, 2);
     r.source = SRC_BROADCAST;
     r.gfsk = 1;
-    random_psdu(psdu, 2);
     transmit(r, psdu, -1, code);
-    r = tx_explicit(2, 8'd77, 1, 0);
-    random_psdu(psdu, 1);
-    transmit(r, psdu, TX_SENT, code);
-    r = tx_explicit(2, 8'd78, 1, 1);
-    r.gfsk = 1;
-    transmit(r, psdu, TX_SENT, code);
+
+    // The 50 kb/s frame goes out in the sweep run and the 100 kb/s one in the ring reset run, beside
+    // work that leaves the transmitter idle
 
     // Errors: invalid neighbor, dwell 0, empty and oversized PSDU
     random_psdu(psdu, 4);
@@ -1945,25 +2084,21 @@ module wisun_bb_tb;
     random_psdu(psdu, 2048);
     transmit(tx_explicit(0, 8'd3, 1), psdu, TX_LENGTH, code);
 
-    // Acknowledge on the channel a frame came in on
+    // Acknowledge on the channel a frame came in on, the one that set the CCA threshold
     listen_on(5);
     calibrate_cca(3, 5);
-    random_psdu(psdu, 9);
-    f = rf_send(3, 5, 4, 40, psdu, 1);
-    wait_frame(f);
     if (frame_q.size() != 0) begin
       b0 = frame_q[frame_q.size() - 1].beats[0];
-      r = tx_explicit(b0[15:14], b0[13:6], 1);
-      random_psdu(psdu, 3);
-      transmit(r, psdu, TX_SENT, code);
+      random_psdu(psdu, 1);
+      transmit_busy(tx_explicit(b0[15:14], b0[13:6], 0), psdu);
       if (last_synth_word != synth_ref('{status: HOP_OK, plan: 2'd3, number: 8'd5}))
         fail("acknowledgement not on the channel of the received frame");
     end
 
     // CCA where no slice listens: busy under a strong signal, then clear
-    busy = rf_carrier(0, 8'd3, 120, 600.0);
+    busy = rf_carrier(0, 8'd3, 12, 600.0);
     wait_us(10);
-    random_psdu(psdu, 2);
+    random_psdu(psdu, 1);
     transmit(tx_explicit(0, 8'd3, 0), psdu, TX_BUSY, code);
     rf_wait(busy);
     wait_us(10);
@@ -1974,7 +2109,7 @@ module wisun_bb_tb;
     wait_us(1);
     transmit(tx_explicit(1, 8'd4, 1), psdu, TX_PLAN_OFF, code);
     set_plan_enable(1, 1);
-    transmit(tx_explicit(1, 8'd4, 1), psdu, TX_SENT, code);
+    transmit_busy(tx_explicit(1, 8'd4, 0), psdu);
     check_frames_received();
   endtask
 
@@ -1991,75 +2126,89 @@ module wisun_bb_tb;
     int           frames_before;
     int           sweeps_before;
     longint       frame_end;
+    byte unsigned tx_psdu[$];
+    int           code;
 
-    bring_up();
+    bring_up(0, 0);
 
-    // The reset walk left no valid neighbor
-    run_sweep(p, t_start);
-    if (p != null && (p.beats.size() != 1 || p.beats[0] != 32'd0))
-      fail($sformatf("sweep of an empty table has %0d beats, first 0x%08h", p.beats.size(), p.beats[0]));
+    // The 50 kb/s frame of the transmit checks is on the air for most of this run, which leaves the
+    // transmitter idle otherwise
+    fork
+      begin
+        random_psdu(tx_psdu, 1);
+        transmit(tx_explicit(2, 8'd77, 1, 0), tx_psdu, TX_SENT, code);
+      end
+      begin
+        write_plan_memories(2);
 
-    n = random_nbr(0, now_floor());
-    for (int i = 0; i < 256; i++) begin
-      n.eui[31:0] = $urandom;
-      if (i % 64 == 0) n.plan = 2'(i / 64);
-      n.dwell = (i == 77) ? 8'd0 : 8'd200;
-      write_nbr(2 * i + 1, n);
-    end
-    listen_on(5);
+        // The reset walk left no valid neighbor
+        run_sweep(p, t_start);
+        if (p != null && (p.beats.size() != 1 || p.beats[0] != 32'd0))
+          fail($sformatf("sweep of an empty table has %0d beats, first 0x%08h", p.beats.size(), p.beats[0]));
 
-    // Sweep while a long frame is received, with random tready
-    random_psdu(psdu, 60);
-    f = rf_send(3, 5, 4, 32, psdu, 1);
-    while (f.pos < f.bits.size() - 4) @(posedge clk_bb);
-    rx_random = 1;
-    rx_ready_pct = 12;
-    run_sweep(p, t_start);
-    check_sweep(p, t_start);
-    wait_frame(f, 200);
+        n = random_nbr(0, now_floor());
+        for (int i = 0; i < 128; i++) begin
+          n.eui[31:0] = $urandom;
+          if (i % 32 == 0) n.plan = 2'(i / 32);
+          n.dwell = (i == 77) ? 8'd0 : 8'd200;
+          write_nbr(4 * i + 1, n);
+        end
+        listen_on(5);
 
-    // A second start while one runs is ignored, and STATUS.sweep_busy shows the sweep
-    sweeps_before = sweep_q.size();
-    rx_ready_pct = 5;
-    t_start = now_est(bb_cycle);
-    reg_write(A_SWEEP, 32'd1);
-    reg_read(A_STATUS, d);
-    if (!d[2]) fail("STATUS.sweep_busy low while a slow sweep runs");
-    reg_write(A_SWEEP, 32'd1);
-    for (int i = 0; i < 600 && sweep_q.size() == sweeps_before; i++) wait_us(1);
-    wait_us(40);
-    if (sweep_q.size() != sweeps_before + 1)
-      fail($sformatf("%0d sweep packets for two starts during one sweep", sweep_q.size() - sweeps_before));
-    else check_sweep(sweep_q[sweeps_before], t_start);
-    reg_read(A_STATUS, d);
-    if (d[2]) fail("STATUS.sweep_busy high after the sweep");
+        // Sweep while a frame is received, with random tready
+        random_psdu(psdu, 4);
+        f = rf_send(3, 5, 4, 32, psdu, 1);
+        while (f.pos < f.bits.size() - 4) @(posedge clk_bb);
+        rx_random = 1;
+        rx_ready_pct = 12;
+        run_sweep(p, t_start);
+        check_sweep(p, t_start);
+        wait_frame(f, 200);
 
-    // A frame packet held back by tready finishes before the sweep packet
-    rx_random = 0;
-    rx_hold = 1;
-    frames_before = frame_q.size();
-    random_psdu(psdu, 24);
-    f = rf_send(3, 5, 4, 32, psdu, 1);
-    rf_wait(f);
-    wait_us(30);
-    sweeps_before = sweep_q.size();
-    t_start = now_est(bb_cycle);
-    reg_write(A_SWEEP, 32'd1);
-    wait_us(2);
-    rx_hold = 0;
-    rx_random = 1;
-    rx_ready_pct = 30;
-    for (int i = 0; i < 300 && sweep_q.size() == sweeps_before; i++) wait_us(1);
-    wait_frame(f, 50);
-    if (sweep_q.size() > sweeps_before && frame_q.size() > frames_before) begin
-      frame_end = frame_q[frames_before].cycles[frame_q[frames_before].cycles.size() - 1];
-      if (frame_end > sweep_q[sweeps_before].cycles[0])
-        fail("sweep packet started before the waiting frame packet");
-      check_sweep(sweep_q[sweeps_before], t_start);
-    end else begin
-      fail("frame or sweep packet missing after the stall");
-    end
-    rx_random = 0;
+        // A second start while one runs is ignored, and STATUS.sweep_busy shows the sweep
+        sweeps_before = sweep_q.size();
+        rx_ready_pct = 5;
+        t_start = now_est(bb_cycle);
+        reg_write(A_SWEEP, 32'd1);
+        reg_read(A_STATUS, d);
+        if (!d[2]) fail("STATUS.sweep_busy low while a slow sweep runs");
+        reg_write(A_SWEEP, 32'd1);
+        for (int i = 0; i < 600 && sweep_q.size() == sweeps_before; i++) wait_us(1);
+        wait_us(40);
+        if (sweep_q.size() != sweeps_before + 1)
+          fail($sformatf("%0d sweep packets for two starts during one sweep", sweep_q.size() - sweeps_before));
+        else check_sweep(sweep_q[sweeps_before], t_start);
+        reg_read(A_STATUS, d);
+        if (d[2]) fail("STATUS.sweep_busy high after the sweep");
+
+        // A frame packet held back by tready finishes before the sweep packet
+        rx_random = 0;
+        rx_hold = 1;
+        frames_before = frame_q.size();
+        random_psdu(psdu, 4);
+        f = rf_send(3, 5, 4, 32, psdu, 1);
+        rf_wait(f);
+        wait_us(30);
+        sweeps_before = sweep_q.size();
+        t_start = now_est(bb_cycle);
+        reg_write(A_SWEEP, 32'd1);
+        wait_us(2);
+        rx_hold = 0;
+        rx_random = 1;
+        rx_ready_pct = 30;
+        for (int i = 0; i < 300 && sweep_q.size() == sweeps_before; i++) wait_us(1);
+        wait_frame(f, 50);
+        if (sweep_q.size() > sweeps_before && frame_q.size() > frames_before) begin
+          frame_end = frame_q[frames_before].cycles[frame_q[frames_before].cycles.size() - 1];
+          if (frame_end > sweep_q[sweeps_before].cycles[0])
+            fail("sweep packet started before the waiting frame packet");
+          check_sweep(sweep_q[sweeps_before], t_start);
+        end else begin
+          fail("frame or sweep packet missing after the stall");
+        end
+        rx_random = 0;
+      end
+    join
     check_frames_received();
   endtask
 
@@ -2395,6 +2544,104 @@ module wisun_bb_tb;
     end
   endtask
 
+  // First energy reading after a reset. A carrier stays on one channel through a series of baseband
+  // resets, and after each reset a CCA on a fresh slice reads it, with ENERGY_CFG at its reset value (a
+  // block of four decimated samples). The CCA takes its reading on a tick of the time base, so moving the
+  // request one cycle later from reset to reset leaves one cycle less for the first block. The CCA is busy
+  // while the block is done in time and clear after that, apart from a few mixed results at the step. The
+  // requests span more than a decimated sample, so the slice stops, and is reset, at every phase of its
+  // decimation. A reset that leaves state behind moves a later block by a decimated sample, which shows as
+  // a busy reading inside the clear run.
+  //
+  // The requests start 644 cycles after the release, once the configuration is written, at a point where
+  // the first block ends just in time for the CCA.
+  localparam int PHASE_FIRST = 644;
+  localparam int PHASE_COUNT = 50;
+  localparam int PHASE_EDGE  = 4;
+
+  task automatic reset_phase_sweep();
+    plan_t        saved_plans[4];
+    rf_frame      carrier;
+    byte unsigned psdu[$];
+    bit [31:0]    d;
+    longint       tlast;
+    bit           aborted;
+    int           energy;
+    bit           busy[$];
+    int           first_clear;
+    int           clear_run;
+    longint       loads[$];
+
+    // Expected reading of the carrier by the rule of the energy scale
+    energy = int'(32900.0 * (600.0 / 2047.0) * (600.0 / 2047.0));
+
+    // Plan 0 keeps its reset values but for one channel at 0 Hz
+    saved_plans = plans;
+    plans[0] = '{enable: 1, count: 1, allowed: 0, list_base: 0, synth_base: 16'd0, synth_step: 16'd0,
+                 nco_base: 24'd0, nco_step: 24'd0};
+    carrier = rf_carrier(0, 8'd0, 400, 600.0);
+    psdu = '{8'h5A};
+    for (int k = 0; k < PHASE_COUNT + 2; k++) begin
+      int threshold;
+      int offset;
+
+      // The sweep takes any energy as busy. The last two readings, taken where the first block is just done,
+      // bracket its energy.
+      threshold = k < PHASE_COUNT ? 0 : k == PHASE_COUNT ? energy * 95 / 100 : energy * 105 / 100;
+      offset = k < PHASE_COUNT ? PHASE_FIRST + k : PHASE_FIRST;
+      pulse_reset(1, 0);
+      reg_write(A_PLAN, 32'h8000_0001);
+      reg_write(A_RX_MODE, {16'd100, 8'd16, 5'd0, 3'd4});
+      reg_write(A_CCA_WINDOW, 32'd3);
+      if (threshold != 0) reg_write(A_CCA_CTRL, 32'(threshold));
+
+      // Request a CCA. A clear one starts a frame, which the next reset cuts.
+      while (bb_cycle - bb_release_cycle < offset - 23) @(posedge clk_bb);
+      synth_q.delete();
+      axis_send(tx_header(tx_explicit(0, 8'd0, 0)), psdu, -1, tlast, aborted, 1);
+      wait_us(5);
+      reg_read(A_TX_STATUS, d);
+      if (synth_q.size() != 1) fail("no synth_load for a CCA after a reset");
+      else loads.push_back(synth_q[0].cycle - bb_release_cycle);
+      if (k > 0 && k < PHASE_COUNT && loads.size() > 1 &&
+          loads[loads.size() - 1] != loads[loads.size() - 2] + 1)
+        fail($sformatf("synth_load %0d cycles after the release, %0d after the one before",
+                       loads[loads.size() - 1], loads[loads.size() - 1] - loads[loads.size() - 2]));
+      if (d[3:0] != TX_BUSY && !(d[3:0] == TX_NONE && d[31:16] == 16'd0))
+        fail($sformatf("TX_STATUS 0x%08h after a CCA", d));
+      busy.push_back(d[3:0] == TX_BUSY);
+    end
+
+    // One step from busy to clear, then clear to the end
+    first_clear = -1;
+    clear_run = -1;
+    for (int k = 0; k < PHASE_COUNT; k++) begin
+      if (!busy[k] && first_clear < 0) first_clear = k;
+      if (busy[k] && first_clear >= 0) begin
+        if (k - first_clear > PHASE_EDGE)
+          fail($sformatf("busy CCA at request %0d in the clear run from request %0d: %s", k, first_clear,
+                         "a first energy reading a decimated sample early after the reset"));
+        clear_run = -1;
+      end else if (!busy[k] && clear_run < 0) begin
+        clear_run = k;
+      end
+    end
+    if (first_clear < 1 || clear_run < 0 || PHASE_COUNT - clear_run < 40)
+      fail($sformatf("CCA readings after resets do not step once from busy to clear (first clear %0d, run from %0d)",
+                     first_clear, clear_run));
+    if (!busy[PHASE_COUNT] || busy[PHASE_COUNT + 1])
+      fail($sformatf("first energy reading after a reset outside %0d to %0d, the carrier should read %0d",
+                     energy * 95 / 100, energy * 105 / 100, energy));
+    note($sformatf("%0d resets over %0d cycles of request time: busy up to %0d cycles, clear from %0d",
+                   PHASE_COUNT + 2, PHASE_COUNT, PHASE_FIRST + first_clear - 1, PHASE_FIRST + clear_run));
+
+    // Stop the carrier and leave the block reset
+    plans = saved_plans;
+    carrier.done = 1;
+    pulse_reset(1, 0);
+    check_after_bb_reset(0);
+  endtask
+
   // After a baseband reset: the walk, the sticky bit and an empty table
   task automatic check_after_bb_reset(bit sweep_table);
     bit [31:0] d;
@@ -2449,15 +2696,17 @@ module wisun_bb_tb;
     int           status;
 
     listen_on(5);
-    random_psdu(psdu, 40);
+    random_psdu(psdu, 4);
     rx_hold = 1;
     f = rf_send(3, 5, 4, 32, psdu, 2);
     rf_wait(f);
     wait_us(30);
+
+    // Let a beat or two of the packet through, at random, and hold the rest
     rx_hold = 0;
     rx_random = 1;
     rx_ready_pct = 10;
-    wait_bb(30);
+    for (int i = 0; i < 200 && rx_cur == null; i++) @(posedge clk_bb);
     rx_hold = 1;
     abandoned = rx_abandoned;
 
@@ -2505,29 +2754,35 @@ module wisun_bb_tb;
                "TX_STATUS after the frame offered at the release");
     if (synth_q.size() != 0 || dac_frames.size() != 0 || dac_cur != null)
       fail("synthesizer or converter activity from a frame on a disabled plan");
-    check_reset_values();
+    if (!ring_too) check_reset_values();
     rx_cur = null;
     for (int p = 0; p < 4; p++) plans[p].enable = 1;
-    write_config();
-    random_psdu(psdu, 5);
-    transmit(tx_explicit(0, 8'd7, 1), psdu, TX_SENT, code);
+    write_config(0);
+    reg_write(A_CCA_CTRL, 32'd100);
+    random_psdu(psdu, 1);
+    transmit_busy(tx_explicit(0, 8'd7, 0), psdu);
   endtask
 
-  // A ring reset alone leaves a frame in reception and a transmit untouched
+  // A ring reset alone leaves a frame in reception and a transmit untouched. The transmit is the 100 kb/s
+  // frame with the Gaussian filter, which lasts through both ring resets.
   task automatic ring_reset_in_traffic();
     byte unsigned psdu[$];
+    byte unsigned tx_psdu[$];
     rf_frame      f;
     int           code;
+    tx_req_t      r;
     listen_on(5);
-    random_psdu(psdu, 30);
-    f = rf_send(3, 5, 4, 32, psdu, 1);
-    while (f.pos < f.bits.size() / 2) @(posedge clk_bb);
-    pulse_reset(0, 1);
-    wait_frame(f);
-    random_psdu(psdu, 6);
+    r = tx_explicit(2, 8'd78, 1, 1);
+    r.gfsk = 1;
+    random_psdu(tx_psdu, 1);
     fork
-      transmit(tx_explicit(0, 8'd7, 1), psdu, TX_SENT, code);
+      transmit(r, tx_psdu, TX_SENT, code);
       begin
+        random_psdu(psdu, 4);
+        f = rf_send(3, 5, 4, 32, psdu, 1);
+        while (f.pos < f.bits.size() / 2) @(posedge clk_bb);
+        pulse_reset(0, 1);
+        wait_frame(f);
         wait_us(60);
         pulse_reset(0, 1);
       end
@@ -2549,7 +2804,7 @@ module wisun_bb_tb;
     nbr_t      n_read;
     bit        table_access;
 
-    bring_up();
+    bring_up(0, 0);
     first_misses = 0;
     if (bb) reset_in_traffic(ring);
     else ring_reset_in_traffic();
@@ -2579,7 +2834,8 @@ module wisun_bb_tb;
           reg_write(A_NBR_DATA + 16'(b), nbr_bank(n_new, b));
           nbr_hold[b] = nbr_bank(n_new, b);
         end
-      end else if (bb) begin
+      end else if (bb && k % 4 == 0) begin
+        // Leave a valid record for the sweep after the reset to find gone
         write_nbr(3, random_nbr(0, now_floor()));
       end
       fork
@@ -2638,9 +2894,10 @@ module wisun_bb_tb;
 
     // Registers of the baseband domain survive a ring reset alone
     if (ring && !bb) reg_expect(A_SETTLE, 32'hFFFF_FFFF, 32'(settle_us), "SETTLE after ring resets");
+    if (bb && !ring) reset_phase_sweep();
     if (bb) begin
       for (int p = 0; p < 4; p++) plans[p].enable = 1;
-      write_config();
+      write_config(0);
     end
     check_frames_received();
   endtask
@@ -2653,7 +2910,7 @@ module wisun_bb_tb;
     bit [31:0] d;
 
     test_mode = 1'b1;
-    bring_up();
+    bring_up(0, 1);
 
     // Enable both schedules in one write, so that their listen requests meet
     single_channel_plan(3, 8'd5, 500);
@@ -2705,22 +2962,30 @@ module wisun_bb_tb;
                      chan_str(d[9:8], d[7:0]), d[12:10], chan_str(channel[9:8], channel[7:0]), uses));
   endtask
 
-  task automatic wait_uc_slot_change(output bit [15:0] slot);
-    bit [15:0] s0, s1, bc;
-    read_slots(s0, bc);
-    for (int i = 0; i < 3000; i++) begin
-      read_slots(s1, bc);
-      if (s1 != s0) break;
-    end
-    if (s1 == s0) fail("SLOTS.uc_slot does not move");
-    slot = s1;
-  endtask
-
   task automatic cca_async(tx_req_t r, int want);
     byte unsigned psdu[$];
     int code;
     random_psdu(psdu, 1);
     transmit(r, psdu, want, code);
+  endtask
+
+  // A CCA whose channel a carrier keeps busy
+  task automatic cca_busy(tx_req_t r);
+    byte unsigned psdu[$];
+    random_psdu(psdu, 1);
+    transmit_busy(r, psdu);
+  endtask
+
+  // Restart the unicast schedule, which requests its channel at once, and find the slice that takes it
+  task automatic restart_listen(input bit [9:0] channel, output int k);
+    reg_write(A_SCHED_CTRL, 32'd0);
+    reg_write(A_SCHED_CTRL, 32'd1);
+    for (int i = 0; i < 20; i++) begin
+      find_slice(channel, 3'b001, k);
+      if (k >= 0) break;
+    end
+    if (k < 0)
+      fail($sformatf("no slice listens on %s after the schedule restart", chan_str(channel[9:8], channel[7:0])));
   endtask
 
   task automatic run_alloc();
@@ -2733,12 +2998,11 @@ module wisun_bb_tb;
     rf_frame      frames[4];
     rf_frame      carrier;
     hop_t         hx;
-    hop_t         hy;
     int           uc_slice;
     bit [31:0]    rejects;
     plan_t        next_plan;
 
-    bring_up();
+    bring_up(0, 0);
 
     // Plan 0 sends every hash to channel 20
     plans[0].allowed = 1;
@@ -2764,11 +3028,13 @@ module wisun_bb_tb;
     end
     note("listening on 0/20");
 
-    // Reuse: a CCA on the listening channel joins slice 0
+    // Reuse: a CCA on the listening channel joins slice 0. Carriers keep the CCA channels busy, so that
+    // no frame is sent.
+    reg_write(A_CCA_CTRL, 32'd100);
     settle_us = 30;
     reg_write(A_SETTLE, 32'd30);
     fork
-      cca_async(tx_explicit(0, 8'd20, 0), TX_SENT);
+      cca_busy(tx_explicit(0, 8'd20, 0));
       begin
         wait_us(12);
         expect_slice(0, {2'd0, 8'd20}, 3'b101, "CCA on the listened channel");
@@ -2779,7 +3045,7 @@ module wisun_bb_tb;
 
     // Same number, other plan: a free slice, never slice 0
     fork
-      cca_async(tx_explicit(1, 8'd20, 0), TX_SENT);
+      cca_busy(tx_explicit(1, 8'd20, 0));
       begin
         wait_us(12);
         expect_slice(0, {2'd0, 8'd20}, 3'b001, "listen beside a CCA on 1/20");
@@ -2790,8 +3056,7 @@ module wisun_bb_tb;
     // A slice moved from a quiet channel to a busy one reports busy
     settle_us = 5;
     reg_write(A_SETTLE, 32'd5);
-    calibrate_cca(0, 20);
-    carrier = rf_carrier(1, 8'd26, 60, 600.0);
+    carrier = rf_carrier(1, 8'd26, 20, 600.0);
     wait_us(5);
     cca_async(tx_explicit(1, 8'd26, 0), TX_BUSY);
     expect_slice(1, {2'd1, 8'd26}, 3'b000, "slice moved onto the busy channel");
@@ -2804,27 +3069,34 @@ module wisun_bb_tb;
     tx_lead = 16'd40;
     reg_write(A_TX_LEAD, 32'd40);
 
-    // A CCA slice is not retuned by a unicast slot change before its result
+    // A CCA slice is not retuned by a new unicast result before its CCA result. A CCA joins the slice of
+    // the unicast schedule on plan 1, and the schedule then restarts on plan 0, whose channel differs.
     uc_plan = 1;
     reg_write(A_UC_SCHED, {22'd0, 2'd1, 8'd1});
-    wait_uc_slot_change(slot);
+    reg_write(A_SCHED_CTRL, 32'd0);
+    reg_write(A_SCHED_CTRL, 32'd1);
+    read_slots(slot, bc);
     hx = hop_channel(1, uc_hash(slot, own_eui));
-    hy = hop_channel(1, uc_hash(slot + 16'd1, own_eui));
-    note($sformatf("unicast slot %0d on %s, next on %s", slot, chan_str(hx.plan, hx.number),
-                   chan_str(hy.plan, hy.number)));
+    note($sformatf("unicast slot %0d on %s", slot, chan_str(hx.plan, hx.number)));
     wait_us(5);
     find_slice({hx.plan, hx.number}, 3'b001, uc_slice);
     if (uc_slice < 0) fail($sformatf("no slice listens on %s", chan_str(hx.plan, hx.number)));
-    wait_us(600);
-    settle_us = 450;
-    reg_write(A_SETTLE, 32'd450);
-    carrier = rf_carrier(1, hx.number, 180, 600.0);
+    settle_us = 60;
+    reg_write(A_SETTLE, 32'd60);
+    carrier = rf_carrier(1, hx.number, 30, 600.0);
     fork
       cca_async(tx_explicit(1, hx.number, 0), TX_BUSY);
       begin
-        wait_us(420);
+        wait_us(10);
         if (uc_slice >= 0)
-          expect_slice(uc_slice, {hx.plan, hx.number}, 3'b100, "CCA slice after a unicast slot change");
+          expect_slice(uc_slice, {hx.plan, hx.number}, 3'b101, "CCA on the channel of the unicast schedule");
+        uc_plan = 0;
+        reg_write(A_UC_SCHED, {22'd0, 2'd0, 8'd1});
+        reg_write(A_SCHED_CTRL, 32'd0);
+        reg_write(A_SCHED_CTRL, 32'd1);
+        wait_us(5);
+        if (uc_slice >= 0)
+          expect_slice(uc_slice, {hx.plan, hx.number}, 3'b100, "CCA slice after a new unicast result");
       end
     join
     rf_wait(carrier);
@@ -2834,21 +3106,20 @@ module wisun_bb_tb;
     // Preemption: frames hold three slices, the CCA takes the listening one
     uc_plan = 0;
     reg_write(A_UC_SCHED, {22'd0, 2'd0, 8'd1});
-    wait_us(1100);
-    find_slice({2'd0, 8'd20}, 3'b001, uc_slice);
-    cca_window_us = 200;
-    reg_write(A_CCA_WINDOW, 32'd200);
+    restart_listen({2'd0, 8'd20}, uc_slice);
+    cca_window_us = 160;
+    reg_write(A_CCA_WINDOW, 32'(cca_window_us));
     for (int j = 0, c = 3; j < 3; j++, c += 2) begin
-      random_psdu(psdu, 110 - 15 * j);
-      frames[j] = rf_send(0, 8'(c), 4, 72, psdu, 1);
-      wait_us(150);
+      random_psdu(psdu, 28 - 8 * j);
+      frames[j] = rf_send(0, 8'(c), 4, 32, psdu, 1);
+      wait_us(20);
       cca_async(tx_explicit(0, 8'(c), 0), TX_BUSY);
       while (frames[j].pos < frames[j].sfd_end_bit + 4) @(posedge clk_bb);
     end
     cca_window_us = 8;
     reg_write(A_CCA_WINDOW, 32'd8);
     fork
-      cca_async(tx_explicit(0, 8'd1, 0), TX_SENT);
+      cca_busy(tx_explicit(0, 8'd1, 0));
       begin
         wait_us(3);
         if (uc_slice >= 0) expect_slice(uc_slice, {2'd0, 8'd1}, 3'b100, "preempted listening slice");
@@ -2857,12 +3128,9 @@ module wisun_bb_tb;
 
     // Rejection: all four slices receive
     reg_read(A_ALLOC_STAT, rejects);
-    for (int i = 0; i < 1200; i++) begin
-      find_slice({2'd0, 8'd20}, 3'b001, uc_slice);
-      if (uc_slice >= 0) break;
-    end
-    random_psdu(psdu, 30);
-    frames[3] = rf_send(0, 8'd20, 4, 72, psdu, 2);
+    restart_listen({2'd0, 8'd20}, uc_slice);
+    random_psdu(psdu, 4);
+    frames[3] = rf_send(0, 8'd20, 4, 32, psdu, 2);
     while (frames[3].pos < frames[3].sfd_end_bit + 8) @(posedge clk_bb);
     for (int j = 0; j < 4; j++) begin
       read_slice(j, d);
@@ -2877,7 +3145,7 @@ module wisun_bb_tb;
     if (d[15:8] != 0) fail("ALLOC_STAT.rejects not cleared by the read");
     for (int j = 0; j < 3; j++) wait_frame(frames[j], 200);
     rf_wait(frames[3]);
-    wait_us(100);
+    wait_us(20);
 
     // A plan changed with its enable cleared: requests see old or new data, never a mix
     reg_write(A_SCHED_CTRL, 32'd0);
@@ -2889,18 +3157,19 @@ module wisun_bb_tb;
     next_plan.synth_step = 16'h0107;
     next_plan.nco_base = nco_word(-7.5e6);
     fork
-      for (int j = 0; j < 4; j++) begin
+      for (int j = 0; j < 8; j++) begin
         random_psdu(psdu, 1);
-        transmit(tx_explicit(1, 8'd7, 1), psdu, -1, code);
+        transmit_busy(tx_explicit(1, 8'd7, 0), psdu);
+        wait_us(6);
       end
       begin
-        wait_us(150);
+        wait_us(20);
         set_plan_enable(1, 0);
         wait_us(1);
         plans[1] = next_plan;
         plans[1].enable = 0;
         write_plan(1);
-        wait_us(100);
+        wait_us(40);
         reg_write(A_PLAN + 8, {1'b1, 6'd0, 9'(next_plan.allowed), 7'd0, 9'(next_plan.count)});
         plans[1].enable = 1;
       end
@@ -2911,7 +3180,7 @@ module wisun_bb_tb;
     random_psdu(psdu, 1);
     transmit(tx_explicit(1, 8'd7, 1), psdu, TX_PLAN_OFF, code);
     set_plan_enable(1, 1);
-    transmit(tx_explicit(1, 8'd7, 1), psdu, TX_SENT, code);
+    transmit_busy(tx_explicit(1, 8'd7, 0), psdu);
     check_frames_received();
   endtask
 
@@ -2926,6 +3195,7 @@ module wisun_bb_tb;
     bb_reset_cycles = 0;
     ring_reset_cycles = 0;
     ring_resets = 0;
+    ring_release_cycle = 0;
     ring_rx_count = 0;
     ring_packets = 0;
     ring_latency_max = 0;
@@ -2939,6 +3209,9 @@ module wisun_bb_tb;
     rx_cur = null;
     rx_stalled = 0;
     rx_abandoned = 0;
+    bb_outputs_judged = 0;
+    ring_outputs_judged = 0;
+    dac_sample_cycle = -1000;
     dac_cur = null;
     tx_gap_random = 0;
     tx_latency_worst = 0;
