@@ -1,8 +1,18 @@
-diff --git a/rtl/cca_decision.sv b/rtl/cca_decision.sv
-index b4bdf57..37c144c 100644
+--- a/design.json
++++ b/design.json
+@@ -86,7 +86,8 @@
+    "+test=reset_both",
+    "+test=alloc",
+    "+test=testmode",
+-   "+test=hold"
++   "+test=hold",
++   "+test=carrier"
+   ]
+  },
+  "spec": "doc/interface.rst",
 --- a/rtl/cca_decision.sv
 +++ b/rtl/cca_decision.sv
-@@ -7,20 +7,38 @@ module cca_decision #(
+@@ -7,20 +7,38 @@
    input  logic [N_SLICES-1:0][15:0] energy,
    /* verilator lint_off UNUSEDSIGNAL */
    input  logic [N_SLICES-1:0]       energy_valid,
@@ -43,11 +53,9 @@ index b4bdf57..37c144c 100644
        end
      end
    end
-diff --git a/rtl/config_registers.sv b/rtl/config_registers.sv
-index ec1a025..ba8135d 100644
 --- a/rtl/config_registers.sv
 +++ b/rtl/config_registers.sv
-@@ -185,7 +185,7 @@ module config_registers
+@@ -185,7 +185,7 @@
          ADDR_RX_MODE:      read_data = {settings.sfd_timeout, settings.preamble_bits, 5'd0, settings.rx_rate};
          ADDR_SFD:          read_data[15:0] = settings.sfd;
          ADDR_ENERGY_CFG:   read_data[3:0] = settings.energy_window;
@@ -56,7 +64,7 @@ index ec1a025..ba8135d 100644
          ADDR_CCA_WINDOW:   read_data[15:0] = settings.cca_window_us;
          ADDR_TX_MODE:      read_data = {settings.tx_deviation, 8'd0, settings.tx_preamble_bytes};
          ADDR_NBR_CMD:      read_data = 32'd0;
-@@ -241,7 +241,10 @@ module config_registers
+@@ -241,7 +241,10 @@
          end
          ADDR_SFD:        settings.sfd <= access_wdata[15:0];
          ADDR_ENERGY_CFG: settings.energy_window <= access_wdata[3:0];
@@ -68,7 +76,7 @@ index ec1a025..ba8135d 100644
          ADDR_CCA_WINDOW: settings.cca_window_us <= access_wdata[15:0];
          ADDR_TX_MODE: begin
            settings.tx_preamble_bytes <= access_wdata[7:0];
-@@ -253,11 +256,7 @@ module config_registers
+@@ -253,11 +256,7 @@
      end
    end
  
@@ -81,11 +89,9 @@ index ec1a025..ba8135d 100644
  
    // Channel plans
    always_ff @(posedge clk or negedge rst_n) begin
-diff --git a/rtl/wisun_bb.sv b/rtl/wisun_bb.sv
-index 8c86179..eb6da34 100644
 --- a/rtl/wisun_bb.sv
 +++ b/rtl/wisun_bb.sv
-@@ -203,6 +203,7 @@ module wisun_bb
+@@ -203,6 +203,7 @@
    logic [2:0]          cca_slice;
    logic                cca_release;
    logic [N_SLICES-1:0] cca_busy;
@@ -93,7 +99,7 @@ index 8c86179..eb6da34 100644
    logic [1:0]          alloc_commit_cycles;
    logic [7:0]          alloc_rejects;
    logic                alloc_stat_clear;
-@@ -571,6 +572,11 @@ module wisun_bb
+@@ -571,6 +572,11 @@
      .b_rdata (rxb_rdata[3])
    );
  
@@ -105,7 +111,7 @@ index 8c86179..eb6da34 100644
    cca_decision #(
      .N_SLICES (N_SLICES)
    ) u_cca_decision (
-@@ -579,6 +585,8 @@ module wisun_bb
+@@ -579,6 +585,8 @@
      .energy        (slice_energy),
      .energy_valid  (slice_energy_valid),
      .preamble_seen (slice_preamble),
@@ -114,8 +120,115 @@ index 8c86179..eb6da34 100644
      .threshold     (config_bb.cca_threshold),
      .carrier_sense (config_bb.cca_carrier_sense),
      .busy          (cca_busy)
-diff --git a/tests/unit/cca_decision_tb.sv b/tests/unit/cca_decision_tb.sv
-index 511022d..c6ae15c 100644
+--- a/tb/wisun_bb_tb.sv
++++ b/tb/wisun_bb_tb.sv
+@@ -3513,6 +3513,98 @@
+   endtask
+ 
+   // ------------------------------------------------------------------
++  // Run: carrier
++
++  bit [15:0] carrier_threshold;
++
++  task automatic set_carrier_sense(bit on);
++    reg_write(A_CCA_CTRL, {15'd0, on, carrier_threshold});
++    reg_expect(A_CCA_CTRL, 32'hFFFF_FFFF, {15'd0, on, carrier_threshold}, "CCA_CTRL read back");
++  endtask
++
++  task automatic carrier_cca(bit [9:0] channel, int want, string what);
++    byte unsigned psdu[$];
++    int           code;
++    note(what);
++    random_psdu(psdu, 1);
++    transmit(tx_explicit(channel[9:8], channel[7:0], 0), psdu, want, code);
++  endtask
++
++  task automatic run_carrier();
++    rf_frame      f;
++    byte unsigned psdu[$];
++    bit           energy_bits[$];
++    bit [31:0]    d;
++
++    // Slice 0 listens at 0 MHz, and a CCA on the quiet channel 0/8 (+12 MHz) retunes slice 1
++    bring_up();
++    commit_worst = 0;
++    reg_expect(A_CCA_CTRL, 32'h0001_0000, 32'd0, "CCA_CTRL.carrier_sense after the reset");
++    listen_on(4);
++    reg_write(A_UC_SCHED, {22'd0, 2'd3, 8'd255});
++    calibrate_cca(3, 8'd4);
++    reg_read(A_CCA_CTRL, d);
++    carrier_threshold = d[15:0];
++    set_carrier_sense(1);
++    set_carrier_sense(0);
++    settle_us = 4;
++    cca_window_us = 150;
++    reg_write(A_SETTLE, 32'(settle_us));
++    reg_write(A_CCA_WINDOW, 32'(cca_window_us));
++
++    // Energy alone
++    for (int i = 0; i < 80; i++) energy_bits.push_back(i[1]);
++    f = rf_bits(HOLD_QUIET[9:8], HOLD_QUIET[7:0], energy_bits);
++    carrier_cca(HOLD_QUIET, TX_BUSY, "energy alone, energy only");
++    rf_wait(f);
++    set_carrier_sense(1);
++    f = rf_bits(HOLD_QUIET[9:8], HOLD_QUIET[7:0], energy_bits);
++    carrier_cca(HOLD_QUIET, TX_SENT, "energy alone, carrier sense");
++    rf_wait(f);
++
++    // Weak preamble alone, below the threshold
++    f = rf_preamble(HOLD_QUIET[9:8], HOLD_QUIET[7:0], 80, 24, 100.0);
++    fork
++      carrier_cca(HOLD_QUIET, TX_SENT, "preamble alone");
++      wait_held(1, 1, f, HOLD_OPENING_BITS + HOLD_PREAMBLE_BITS - 1,
++                HOLD_OPENING_BITS + HOLD_PREAMBLE_BITS + HOLD_SLACK_BITS, "weak preamble on the CCA slice");
++    join
++    rf_wait(f);
++
++    // Preamble and energy in the window
++    f = rf_preamble(HOLD_QUIET[9:8], HOLD_QUIET[7:0], 80, 24);
++    carrier_cca(HOLD_QUIET, TX_BUSY, "preamble and energy in the window");
++    rf_wait(f);
++
++    // Frame through the window, its preamble before it
++    for (int i = 0; i < 24; i++) psdu.push_back(8'h33);
++    f = rf_send(3, 8'd4, rx_rate, 32, psdu, 1);
++    while (f.pos < f.sfd_end_bit + 8) @(posedge clk_bb);
++    expect_state(0, HOLD_LISTEN, 3'b001, 1, 0, "listening slice receiving");
++    set_carrier_sense(0);
++    carrier_cca(HOLD_LISTEN, TX_BUSY, "frame through the window, energy only");
++    set_carrier_sense(1);
++    carrier_cca(HOLD_LISTEN, TX_SENT, "frame through the window, carrier sense");
++    wait_frame(f);
++    reg_read(A_ALLOC_STAT, d);
++    commit_worst = d[1:0];
++
++    // Reset the ring, then the baseband
++    pulse_reset(0, 1);
++    wait_ring(3);
++    reg_expect(A_CCA_CTRL, 32'hFFFF_FFFF, {15'd0, 1'b1, carrier_threshold}, "CCA_CTRL after a ring reset");
++    pulse_reset(1, 0);
++    check_after_bb_reset(0);
++    reg_expect(A_CCA_CTRL, 32'hFFFF_FFFF, 32'd0, "CCA_CTRL after a baseband reset");
++
++    check_frames_received();
++    $display("FIGURE tx_latency_cycles %0d", tx_latency_worst);
++    $display("FIGURE hop_sweep_cycles %0d", sweep_span_cycles);
++    $display("FIGURE alloc_commit_cycles %0d", commit_worst);
++    if (commit_worst > 1) fail($sformatf("ALLOC_STAT.commit_cycles %0d, bound 1", commit_worst));
++  endtask
++
++  // ------------------------------------------------------------------
+   // Main
+ 
+   initial begin
+@@ -3600,6 +3692,7 @@
+       "alloc":      run_alloc();
+       "testmode":   run_testmode();
+       "hold":       run_hold();
++      "carrier":    run_carrier();
+       default:      fail($sformatf("unknown test %s", test_name));
+     endcase
+ 
 --- a/tests/unit/cca_decision_tb.sv
 +++ b/tests/unit/cca_decision_tb.sv
 @@ -1,4 +1,4 @@
@@ -124,7 +237,7 @@ index 511022d..c6ae15c 100644
  module cca_decision_tb;
  
    localparam int N_SLICES = 4;
-@@ -11,9 +11,11 @@ module cca_decision_tb;
+@@ -11,9 +11,11 @@
    logic [N_SLICES-1:0][15:0] energy = '0;
    logic [N_SLICES-1:0]       energy_valid = '0;
    logic [N_SLICES-1:0]       preamble_seen = '0;
@@ -137,7 +250,7 @@ index 511022d..c6ae15c 100644
  
    cca_decision #(
      .N_SLICES (N_SLICES)
-@@ -23,47 +25,100 @@ module cca_decision_tb;
+@@ -23,47 +25,100 @@
      .energy        (energy),
      .energy_valid  (energy_valid),
      .preamble_seen (preamble_seen),
@@ -264,11 +377,9 @@ index 511022d..c6ae15c 100644
        $display("UNIT PASS");
      end else begin
        $display("UNIT FAIL");
-diff --git a/tests/unit/ring_tb.sv b/tests/unit/ring_tb.sv
-index 8454a41..12515dc 100644
 --- a/tests/unit/ring_tb.sv
 +++ b/tests/unit/ring_tb.sv
-@@ -311,9 +311,6 @@ module ring_tb;
+@@ -311,9 +311,6 @@
      if (u_ring_bridge.bb_busy && cfg_ack && (u_ring_bridge.abandoned || !u_ring_bridge.request_seen)) begin
        abandoned_accesses++;
      end
@@ -278,7 +389,7 @@ index 8454a41..12515dc 100644
    end
  
    always @(posedge clk_ring) begin
-@@ -507,7 +504,7 @@ module ring_tb;
+@@ -507,7 +504,7 @@
      rw_mask[16'h0110] = 32'hFFFF_FF07;
      rw_mask[16'h0111] = 32'h0000_FFFF;
      rw_mask[16'h0112] = 32'h0000_000F;
@@ -287,7 +398,7 @@ index 8454a41..12515dc 100644
      rw_mask[16'h0114] = 32'h0000_FFFF;
      rw_mask[16'h0120] = 32'hFFFF_00FF;
      for (int p = 0; p < N_PLANS; p++) begin
-@@ -562,7 +559,7 @@ module ring_tb;
+@@ -562,7 +559,7 @@
      expected.sfd               = shadow[16'h0111][15:0];
      expected.energy_window     = shadow[16'h0112][3:0];
      expected.cca_threshold     = shadow[16'h0113][15:0];
@@ -296,7 +407,7 @@ index 8454a41..12515dc 100644
      expected.cca_window_us     = shadow[16'h0114][15:0];
      expected.tx_preamble_bytes = shadow[16'h0120][7:0];
      expected.tx_deviation      = shadow[16'h0120][31:16];
-@@ -925,10 +922,16 @@ module ring_tb;
+@@ -925,10 +922,16 @@
        fail($sformatf("%0d sweep_start pulses for one start", sweep_starts));
      end
  
@@ -315,7 +426,7 @@ index 8454a41..12515dc 100644
  
      $display("ring_tb: tables");
      for (int b = 0; b < 5; b++) begin
-@@ -1024,10 +1027,15 @@ module ring_tb;
+@@ -1024,10 +1027,15 @@
      end
      $display("  one write takes %0d clk_ring cycles from its first byte to the end of its response", transfer_cycles);
  
@@ -331,11 +442,9 @@ index 8454a41..12515dc 100644
      $display("ring_tb: clk_bb reset over a record write");
      sweep_bb_table();
  
-diff --git a/tests/unit/units.mk b/tests/unit/units.mk
-index 3bf7169..139511c 100644
 --- a/tests/unit/units.mk
 +++ b/tests/unit/units.mk
-@@ -20,6 +20,8 @@ UNIT_ARGS_slice_allocator := +vectors=tests/cases/alloc_vectors_a.txt
+@@ -20,6 +20,8 @@
  UNIT_DATA_slice_allocator = $(U)/alloc_vectors_a.txt
  
  UNIT_FILES_cca_decision := rtl/cca_decision.sv
@@ -344,7 +453,7 @@ index 3bf7169..139511c 100644
  UNIT_FILES_slot_timer := rtl/slot_timer.sv
  UNIT_FILES_tx_path := rtl/wisun_pkg.sv rtl/tx_ingest.sv rtl/tx_control.sv
  
-@@ -44,6 +46,7 @@ $(U)/$(3): model/$(1) model/alloc_model.py tests/cases/$(3)
+@@ -44,6 +46,7 @@
  endef
  
  $(eval $(call revision_vectors,alloc_model.py,A,alloc_vectors_a.txt))
