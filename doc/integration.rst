@@ -423,7 +423,7 @@ the northernmost, of equal length within one flip-flop. Chain ``n`` runs from
      - ``clk_bb``
      - 1,370
      - 1,371
-     - 1,372
+     - 1,371
    * - 3
      - ``clk_bb``
      - 1,370
@@ -433,7 +433,7 @@ the northernmost, of equal length within one flip-flop. Chain ``n`` runs from
      - ``clk_bb``
      - 1,370
      - 1,371
-     - 1,372
+     - 1,371
    * - 5
      - ``clk_bb``
      - 1,370
@@ -443,7 +443,7 @@ the northernmost, of equal length within one flip-flop. Chain ``n`` runs from
      - ``clk_bb``
      - 1,371
      - 1,371
-     - 1,372
+     - 1,371
    * - 7
      - ``clk_ring``
      - 147
@@ -452,10 +452,10 @@ the northernmost, of equal length within one flip-flop. Chain ``n`` runs from
 
 Each engineering change inserts its new flip-flops into the ``clk_bb`` chains
 that an equal split of the new total makes one longer, never at a chain's end.
-ECO A adds 4 flip-flops (9,595 on ``clk_bb``) and ECO B adds 5 more (9,600).
+ECO A adds 4 flip-flops (9,595 on ``clk_bb``) and ECO B adds 2 more (9,597).
 The ECO run writes the resulting lengths to ``build/eco_a/scan_chains.rpt`` and
-``build/eco_b/scan_chains.rpt``. The revision columns above are that split.
-They are not yet measured in a recorded run.
+``build/eco_b/scan_chains.rpt``, and the scan shift of each revision's routed
+netlist found these lengths (own check, clean clone of cfb9cd3).
 
 .. list-table::
    :header-rows: 1
@@ -479,8 +479,8 @@ They are not yet measured in a recorded run.
 ``scan_en`` selects the scan input of every flip-flop and opens every clock
 gate. ``test_mode`` bypasses the reset synchronizers, so the resets reach the
 registers directly. Hold both resets high while the chains shift, because an
-asserted reset clears them. The longest chain (1,371 flip-flops, 1,372 in
-revision B) shifts in 55 us at 25 MHz. Both controls are static. Each mode
+asserted reset clears them. The longest chain (1,371 flip-flops in every
+revision) shifts in 55 us at 25 MHz. Both controls are static. Each mode
 holds them constant, and no path from them is timed. Only the functional and
 the shift modes are constrained, so a capture with ``test_mode`` at 1 is not
 timed.
