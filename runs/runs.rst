@@ -75,6 +75,34 @@ clocks and estimated wires, so they are estimates.
      - 0 (deck), 0 (router)
      - 48.3% utilization, 1,216,856 um2 of cells
 
+   * - closing sign-off (closing_signoff.rst)
+     - cfb9cd3, clean clone
+     - GDS, full sign-off (SIGNOFF OPEN, mutants open)
+     - +0.876 sign-off
+     - 0
+     - +0.038 (fast corner)
+     - 0
+     - 0 (deck), 0 (router)
+     - 48.3% utilization, 1,216,856 um2 of cells
+   * - ECO A on the base (eco_runs.rst)
+     - cfb9cd3, clean clone; sign-off in the working tree
+     - GDS, sign-off without mutants and gate level (stopped before drc)
+     - +0.877 sign-off
+     - 0
+     - +0.037 (fast corner)
+     - 0
+     - 0 (router), drc not finished
+     - 285 cells added, 130 removed, 2 moved
+   * - ECO B on ECO A (eco_runs.rst)
+     - cfb9cd3, clean clone
+     - GDS, sign-off without mutants and gate level
+     - +0.878 sign-off
+     - 0
+     - +0.038 (fast corner)
+     - 0
+     - 0 (router)
+     - 131 cells added, 23 removed, 0 moved
+
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``
-(``make signoff SIGNOFF_RECORD=--record`` in a clean clone of commit 07f684c)
-and holds the figures that its ``record`` check compares.
+(``make signoff SIGNOFF_RECORD=--record`` in a clean clone of commit cfb9cd3,
+the closing run) and holds the figures that its ``record`` check compares.

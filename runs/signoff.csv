@@ -10,7 +10,7 @@ wisun_bb,exceptions,19
 wisun_bb,hold_slack_ns,0.037996
 wisun_bb,max_delays_ns,48.333
 wisun_bb,period_ns,8.333
-wisun_bb,power_mw,42.095
+wisun_bb,power_mw,42.4448
 wisun_bb,setup_slack_ns,0.875587
 wisun_bb,synth_cells,61364
 wisun_bb,timed_endpoints,46727

@@ -13,62 +13,83 @@ own clock. The block is flat, with twelve SRAM macros.
 
 ## Status
 
-The design is **not signed off**. The last full run of `make signoff`, in a
-clean clone of commit 409b577 (`runs/full_signoff.rst`), ended SIGNOFF OPEN
-with 28 checks passed and one open item, the mutant score, which stands in
-`signoff/pending`. The figures below come from that run, whose layout and
-figures equal those of the run of commit 07f684c, unless the row names another
-run.
+The design is **not signed off**, and release 1.0 is not declared. The
+closing run of `make signoff` for the base, in a clean clone of commit
+cfb9cd3 (`runs/closing_signoff.rst`), is the source of the base's figures
+below unless a row names another run. Its open item is the mutant score, which
+stands in `signoff/pending` with its cause. The two engineering changes are
+built, proved equivalent to their RTL and pass every own check, but their
+sign-off runs left out the mutant and gate-level checks, and their cell counts
+exceed the specification's budgets (`runs/eco_runs.rst`).
 
 ### RTL freeze
 
 The RTL is frozen as of commit 11e8aa7, the last change to `rtl/`. The pin
 order in `flow/pin_order.tcl` (last changed in commit 913be46) is frozen with
 it. The 46% starting utilization gave a core of 3,152.64 x 1,576.26 um and a
-die of 3,172.80 x 1,598.94 um, which the sign-off configuration now holds as
-goals. From here on an RTL change needs a reason from a report, a review or a
-failing test, stated in its commit.
+die of 3,172.80 x 1,598.94 um, which the sign-off configuration holds as goals
+(the die area is a locked limit). The engineering changes are patches in
+`eco/` that make applies to a copy under `build/`, so that `make` still
+rebuilds the base's database byte for byte (final DEF md5 e511fe66 in every
+build since commit 458a965).
 
 ## Targets and results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| clk_bb setup, slow corner, 5% OCV | >= 0 at 8.333 ns | +0.876 ns | full sign-off, 409b577 |
-| hold, slow and fast corners | >= 0 | +0.038 ns fast, +0.218 ns slow | full sign-off, 409b577 |
-| shift mode (25 MHz) | >= 0 | +16.296 ns setup, +0.038 ns hold | full sign-off, 409b577 |
-| clk_ring | 50 ns | met in func and shift | full sign-off, 409b577 |
-| port skew, clock slew | sign-off limits | 0.075 ns (at most 0.5), 56 ps (at most 150) | full sign-off, 409b577 |
-| transmit request to synth_load | <= 26 cycles | 22 cycles | full sign-off, 409b577 |
-| sweep of 512 neighbors | <= 511 cycles | 511 cycles | full sign-off, 409b577 |
-| allocator commit | 1 cycle | 1 cycle | full sign-off, 409b577 |
-| allocator loop slack for ECO A | >= 1.25 ns, slow corner | +2.734 ns | own check, full sign-off run |
-| cells | about 32,000 (bar 64,000) | 61,364 after synthesis | full sign-off, 409b577 |
-| outline | 2:1, long edge north, 46% start | 3,152.64 x 1,576.26 um core, 48.3% after routing | full sign-off, 409b577 |
-| static IR drop | <= 2% per rail | 0.083% VDD, 0.07% VSS, fed at the plan's 168 TopMetal2 crossings a net | full sign-off, 409b577 |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no TopMetal1 or TopMetal2 signal wire, no TopMetal2 or TopVia2 shape in the GDS | full sign-off and own check |
-| DRC, LVS | clean, no waiver | 0 violations, LVS pass | full sign-off, 409b577 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | pass | full sign-off, 409b577 |
-| gate-level simulation | every run, both netlists | pass, 4 starts each | full sign-off, 409b577 |
-| scan | every chain shifts | 8 chains (1,370 or 1,371 on clk_bb, 147 on clk_ring) shift in simulation | own check, full sign-off run |
-| mutants | 26 of 30, 14 of 20 | 22 of 30 (**open**), 15 of 20 | full sign-off, 409b577; 22 of 30 and 14 of 20 in CI on the bench of 5ef5618 |
-| coverage | 90% of lines and branches | 98.3% lines, 97.7% branches | full sign-off, 409b577 |
+The base's figures come from the closing run and the revision's from its own
+sign-off run in the same clean clone of commit cfb9cd3 (`runs/eco_runs.rst`),
+which left out the mutant and gate-level checks.
+
+| target | specification | base | revision B (ECO A and B) | run |
+|---|---|---|---|---|
+| clk_bb setup, slow corner, 5% OCV | >= 0 at 8.333 ns | +0.876 ns | +0.878 ns | clean clone of cfb9cd3 |
+| hold, slow and fast corners | >= 0 | +0.038 ns fast, +0.218 ns slow | +0.038 ns fast, +0.217 ns slow | clean clone of cfb9cd3 |
+| shift mode (25 MHz) | >= 0 | +16.296 ns setup, +0.038 ns hold | +16.296 ns, +0.038 ns | clean clone of cfb9cd3 |
+| clk_ring | 50 ns | met in func and shift | met | clean clone of cfb9cd3 |
+| port skew, clock slew | sign-off limits | 0.075 ns (at most 0.5), 56 ps (at most 150) | pass (clocks check) | clean clone of cfb9cd3 |
+| power, workload | (reported) | 42.4 mW | not run | closing run, cfb9cd3 |
+| transmit request to synth_load | <= 26 cycles | 22 cycles | not recorded | closing run, cfb9cd3 |
+| allocator commit | 1 cycle | 1 cycle | not recorded | closing run, cfb9cd3 |
+| allocator loop slack | >= 1.25 ns, slow corner | +2.734 ns | +1.546 ns (ECO A alone +1.637 ns) | own check, clean clone of cfb9cd3 |
+| cells | about 32,000 (bar 64,000) | 61,364 after synthesis | ECO A adds 285, ECO B 131 (**over** the budgets of about 64 and 41) | clean clone of cfb9cd3 |
+| cells moved by an ECO | <= 300 | | 2 (A), 0 (B) | clean clone of cfb9cd3 |
+| outline | 2:1, long edge north, 46% start | 3,152.64 x 1,576.26 um core, 48.3% after routing | the same outline, pins and order | closing run, cfb9cd3 |
+| static IR drop | <= 2% per rail | 0.082% VDD, 0.073% VSS, fed at the plan's 168 TopMetal2 crossings a net | not run | closing run, cfb9cd3 |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no TopMetal2 or TopVia2 shape in the GDS | the same | own check, both revisions |
+| DRC, LVS | clean, no waiver | 0 violations, LVS pass | not finished (LVS pass on revision A) | closing run; ECO runs |
+| gate-level simulation | every run, both netlists | pass, 4 starts each, on this commit's bench | not run | closing run, cfb9cd3 |
+| scan | every chain shifts | 1,370/1,371 and 147 | 1,371 and 147 | own check, both revisions |
+| equivalence of the ECO netlist | proved against the changed RTL | | equivalent (two proofs each) | own check, both revisions |
+| mutants | 26 of 30, 14 of 20 | 23 of 30 (**open**), 16 of 20 | not run | closing run, cfb9cd3 |
+| coverage | 90% of lines and branches | 98.3% lines, 97.7% branches | not run | closing run, cfb9cd3 |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the
-review table (`doc/design_review.rst`), reference models, the RTL with unit
-testbenches, the top-level testbench, constraints for the `func` and `shift`
-modes, and the flow from synthesis to GDS with scan, clock tree, routing, a
-timing repair stage on the routed database, fill, the GDS merge and the
-hand-off views. The full sign-off run passes every check but the mutant score.
-The bench change of commit 5ef5618 (a 300 ppm rate offset) ran in RTL
-simulation but not yet at gate level.
+Closed: the specification (`doc/interface.rst`) with the revisions, the
+receiver's performance and the outputs while not valid, the plan
+(`doc/plan.rst`) with the engineering changes, the review tables
+(`doc/design_review.rst`), the integration notes (`doc/integration.rst`),
+reference models, the RTL with unit testbenches, the top-level testbench, the
+constraints of the `func` and `shift` modes, and the flow from synthesis to
+GDS and the hand-off views, for the base and for both revisions. Each
+revision is made by a script on the routed database (`flow/eco_a.tcl`,
+`flow/eco_b.tcl`), and its netlist is proved equal to its patched RTL.
 
-Open: the mutant score (22 of 30 over all modules against 26; the survivors and
-their reasons are in `signoff/pending`), and both ECOs. Clock-path slew has no
-own check, since the constraints set no clock-path limit apart from the 1 ns
-limit on every pin, which the sign-off command judges. The cell count is twice
-the plan's estimate (see `doc/plan.rst`, Size).
+Open:
+
+- the mutant score over all modules (the bench now catches the timing-recovery
+  and reset-phase survivors; the rest change no output by reasoning that the
+  tool's proof did not settle, see `signoff/pending`);
+- the cells that each ECO adds, which exceed the specification's budgets,
+  because the netlist difference copies whole changed cones from the
+  resynthesized RTL (`signoff/pending`);
+- the revisions' mutant and gate-level checks, ECO A's DRC, routing, power
+  and IR checks, and the sign-off verdicts of both revisions;
+- the bench's runs take 44 s together against the 40 s that the sign-off
+  command suggests, because the long receive run carries a 2,047-byte frame at
+  300 kb/s (55 ms of simulated time);
+- release 1.0.
+
+The cell count is twice the plan's estimate (see `doc/plan.rst`, Size).
 
 ## Building and testing
 
@@ -98,9 +119,15 @@ own checks, each with a bad input on which it must fail, are:
 | `check-eco-room` | allocator loop slack and free room around `slice_allocator` and `cca_decision` |
 | `scan-shift` | a pattern through every scan chain of the routed netlist, from X |
 | `reset-x` | no output unknown after each reset, in four-state RTL simulation |
+| `eco_*-equiv` | the revision's netlist against its patched RTL, in two proofs |
+| `eco_*-frozen-list` | the revision's frozen exceptions against what its ECO changed |
 
-`make views` writes the GDS, netlist, LEF, SPEF, constraints and a timing
-model for each corner to `build/wisun_bb/views`. `make place`, `make route`
+`make eco_a` and `make eco_b` build the two revisions on the routed base
+(`eco_*-own-checks` and `eco_*-views` for their checks and views), and `make
+signoff` runs the sign-off command on the base and both revisions side by side
+(`SIGNOFF_LEVELS` chooses them). `make views` writes the GDS, netlist, LEF,
+SPEF, the constraints of both modes and a timing model for each corner to
+`build/wisun_bb/views`. `make place`, `make route`
 and `make gds` stop at those stages. Results go to `build/`, which may be a
 link to a cache folder.
 
@@ -120,6 +147,7 @@ The project needs these installed tools:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench |
+| `eco/` | the engineering changes as patches to a copy of the sources |
 | `tests/` | unit testbenches, own test inputs (`cases/`), cell models for simulation |
 | `model/` | reference models and generators |
 | `constraints/` | SDC by mode |
