@@ -91,12 +91,17 @@ the working tree, which passed lock, design, size, structure, placement,
 antenna, grid, equiv, crossings, macros, electrical, parasitics, frozen
 (7 of 7 with the listed exceptions), slack (36 of 36), corners, exceptions,
 constrained, clocks, sdc, rtl and lvs (12 of 12); its drc, routing, power, ir,
-bench and coverage had not finished when it was stopped.
+bench and coverage had not finished when it was stopped. A second run in the
+clean clone took lock, design, bench and coverage: the bench passed all 11 runs
+(15 of 15 items, the ``hold`` run included) and coverage passed.
 
 ECO B's run in the clean clone, on four cores, had passed lock, design, size,
 structure, grid, crossings, antenna, frozen (7 of 7), electrical,
 parasitics, slack (36 of 36), corners, placement, rtl, exceptions, clocks,
-constrained and sdc when this record was written; its bench, coverage, equiv,
-macros, routing, power, ir, drc, lvs and goals had not finished. The rtl check
+constrained, sdc, lvs (12 of 12), bench (16 of 16, all 12 runs, the ``hold``
+and ``carrier`` runs included), power, equiv and routing when this record was
+written; its coverage, macros, ir, drc and goals had not finished. The bench
+printed the same figures as the base (transmit latency 22 cycles, sweep 511
+cycles, allocator commit 1 cycle), and its runs took 48 s together. The rtl check
 rests 323 of 32,077 compare points (the FIR products) on 20,000 random cycles,
 as in the base.

@@ -46,21 +46,21 @@ which left out the mutant and gate-level checks.
 | shift mode (25 MHz) | >= 0 | +16.296 ns setup, +0.038 ns hold | +16.296 ns, +0.038 ns | clean clone of cfb9cd3 |
 | clk_ring | 50 ns | met in func and shift | met | clean clone of cfb9cd3 |
 | port skew, clock slew | sign-off limits | 0.075 ns (at most 0.5), 56 ps (at most 150) | pass (clocks check) | clean clone of cfb9cd3 |
-| power, workload | (reported) | 42.4 mW | not run | closing run, cfb9cd3 |
-| transmit request to synth_load | <= 26 cycles | 22 cycles | not recorded | closing run, cfb9cd3 |
-| allocator commit | 1 cycle | 1 cycle | not recorded | closing run, cfb9cd3 |
+| power, workload | (reported) | 42.4 mW | power check passed | clean clone of cfb9cd3 |
+| transmit request to synth_load | <= 26 cycles | 22 cycles | 22 cycles | clean clone of cfb9cd3 |
+| allocator commit | 1 cycle | 1 cycle | 1 cycle | clean clone of cfb9cd3 |
 | allocator loop slack | >= 1.25 ns, slow corner | +2.734 ns | +1.546 ns (ECO A alone +1.637 ns) | own check, clean clone of cfb9cd3 |
 | cells | about 32,000 (bar 64,000) | 61,364 after synthesis | ECO A adds 285, ECO B 131 (**over** the budgets of about 64 and 41) | clean clone of cfb9cd3 |
 | cells moved by an ECO | <= 300 | | 2 (A), 0 (B) | clean clone of cfb9cd3 |
 | outline | 2:1, long edge north, 46% start | 3,152.64 x 1,576.26 um core, 48.3% after routing | the same outline, pins and order | closing run, cfb9cd3 |
 | static IR drop | <= 2% per rail | 0.082% VDD, 0.073% VSS, fed at the plan's 168 TopMetal2 crossings a net | not run | closing run, cfb9cd3 |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no TopMetal2 or TopVia2 shape in the GDS | the same | own check, both revisions |
-| DRC, LVS | clean, no waiver | 0 violations, LVS pass | not finished (LVS pass on revision A) | closing run; ECO runs |
+| DRC, LVS | clean, no waiver | 0 violations, LVS pass | LVS pass; DRC not finished | clean clone of cfb9cd3 |
 | gate-level simulation | every run, both netlists | pass, 4 starts each, on this commit's bench | not run | closing run, cfb9cd3 |
 | scan | every chain shifts | 1,370/1,371 and 147 | 1,371 and 147 | own check, both revisions |
 | equivalence of the ECO netlist | proved against the changed RTL | | equivalent (two proofs each) | own check, both revisions |
 | mutants | 26 of 30, 14 of 20 | 23 of 30 (**open**), 16 of 20 | not run | closing run, cfb9cd3 |
-| coverage | 90% of lines and branches | 98.3% lines, 97.7% branches | not run | closing run, cfb9cd3 |
+| coverage | 90% of lines and branches | 98.3% lines, 97.7% branches | pass on revision A; not finished on B | clean clone of cfb9cd3 |
 
 ## What is closed and what is open
 
@@ -83,9 +83,10 @@ Open:
   because the netlist difference copies whole changed cones from the
   resynthesized RTL (`signoff/pending`);
 - the revisions' mutant and gate-level checks, ECO A's DRC, routing, power
-  and IR checks, and the sign-off verdicts of both revisions;
-- the bench's runs take 44 s together against the 40 s that the sign-off
-  command suggests, because the long receive run carries a 2,047-byte frame at
+  and IR checks, ECO B's DRC, IR, macros and coverage checks (not finished
+  when this commit was made), and the sign-off verdicts of both revisions;
+- the bench's runs take 44 to 53 s together against the 40 s that the
+  sign-off command suggests, because the long receive run carries a 2,047-byte frame at
   300 kb/s (55 ms of simulated time);
 - release 1.0.
 
