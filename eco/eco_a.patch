@@ -20,11 +20,30 @@
    input  logic [N_SLICES-1:0][7:0]       slice_drops,
  
    output logic                           tbl_req_valid,
-@@ -141,6 +142,7 @@
+@@ -128,6 +129,18 @@
+   logic [31:0]             plan_data_lo;
+   logic [31:0]             plan_data_hi;
+ 
++  // Hold flag of the slice that a SLICE_STATE read selects
++  logic selected_held;
++
++  always_comb begin
++    selected_held = 1'b0;
++    for (int k = 0; k < N_SLICES; k++) begin
++      if (32'(slice_index) == k) begin
++        selected_held = slice_held[k];
++      end
++    end
++  end
++
+   // Read multiplexer
+   logic [31:0] read_data;
+   logic        mapped;
+@@ -141,6 +154,7 @@
            read_data[9:0]   = slice_channel[k];
            read_data[12:10] = slice_uses[k];
            read_data[13]    = slice_receiving[k];
-+          read_data[14]    = slice_held[k];
++          read_data[14]    = selected_held;
            read_data[23:16] = slice_drops[k];
          end
        end
@@ -86,7 +105,7 @@
    ) u_victim_cca (
      .candidate (victim_cca),
      .preamble  (slice_preamble),
-@@ -91,6 +92,9 @@
+@@ -91,7 +92,13 @@
    );
  
    // Select the fallback slice by use
@@ -94,18 +113,44 @@
 +  // alone, which one slice at most does, so victim_bc is one-hot or empty and needs no pick. When it is empty
 +  // the grant is empty and the result is rejected.
    logic [N_SLICES-1:0] fallback;
++  logic                to_victim_bc;
++
++  assign to_victim_bc = use_bc & (free == '0);
  
    always_comb begin
-@@ -101,7 +105,7 @@
+     if (use_uc) begin
+@@ -100,8 +107,8 @@
+       fallback = free_pick;
      end else if (use_cca) begin
        fallback = victim_cca_pick;
-     end else if (use_bc) begin
+-    end else if (use_bc) begin
 -      fallback = victim_bc_pick;
++    end else if (to_victim_bc) begin
 +      fallback = victim_bc;
      end else begin
        fallback = '0;
      end
-@@ -136,6 +140,21 @@
+@@ -112,6 +119,7 @@
+   // that slice without a retune.
+   logic [N_SLICES-1:0] match;
+   logic                any_match;
++  logic                open_result;
+   logic [N_SLICES-1:0] take;
+   logic [N_SLICES-1:0] grant;
+ 
+@@ -122,8 +130,9 @@
+   end
+ 
+   assign any_match = match != '0;
+-  assign take      = (any_match || !res_valid) ? '0 : fallback;
+-  assign grant     = res_valid ? (match | take) : '0;
++  assign open_result = res_valid & ~any_match;
++  assign take        = open_result ? fallback : '0;
++  assign grant       = res_valid ? (match | take) : '0;
+ 
+   // Flags cleared this cycle
+   logic [2:0] clear_mask;
+@@ -136,6 +145,21 @@
  
    assign use_flag = 3'b001 << res_use;
  
@@ -127,7 +172,7 @@
    // Commit the result
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -146,17 +165,26 @@
+@@ -146,17 +170,26 @@
        for (int k = 0; k < N_SLICES; k++) begin
          if (take[k]) begin
            slice_channel[k] <= res_channel;

@@ -55,7 +55,7 @@
    end
 --- a/rtl/config_registers.sv
 +++ b/rtl/config_registers.sv
-@@ -185,7 +185,7 @@
+@@ -197,7 +197,7 @@
          ADDR_RX_MODE:      read_data = {settings.sfd_timeout, settings.preamble_bits, 5'd0, settings.rx_rate};
          ADDR_SFD:          read_data[15:0] = settings.sfd;
          ADDR_ENERGY_CFG:   read_data[3:0] = settings.energy_window;
@@ -64,7 +64,7 @@
          ADDR_CCA_WINDOW:   read_data[15:0] = settings.cca_window_us;
          ADDR_TX_MODE:      read_data = {settings.tx_deviation, 8'd0, settings.tx_preamble_bytes};
          ADDR_NBR_CMD:      read_data = 32'd0;
-@@ -241,7 +241,10 @@
+@@ -253,7 +253,10 @@
          end
          ADDR_SFD:        settings.sfd <= access_wdata[15:0];
          ADDR_ENERGY_CFG: settings.energy_window <= access_wdata[3:0];
@@ -76,7 +76,7 @@
          ADDR_CCA_WINDOW: settings.cca_window_us <= access_wdata[15:0];
          ADDR_TX_MODE: begin
            settings.tx_preamble_bytes <= access_wdata[7:0];
-@@ -253,11 +256,7 @@
+@@ -265,11 +268,7 @@
      end
    end
  
