@@ -11,11 +11,21 @@ ECO_PATCHES_eco_b := eco/eco_a.patch eco/eco_b.patch
 ECO_START_eco_a := $(B)
 ECO_START_eco_b := $(BUILD)/eco_a
 
+# Sources of the RTL each revision starts from, and what they are made from
+ECO_START_SRC_eco_a := .
+ECO_START_SRC_eco_b := $(BUILD)/eco_a/src
+ECO_START_DEPS_eco_a := $(RTL_FILES)
+ECO_START_DEPS_eco_b := $(BUILD)/eco_a/design.json
+
+# Points where each change enters the routed database, if the revision has them
+$(foreach r,$(ECO_REVISIONS),$(eval ECO_POINTS_$(r) := $(wildcard eco/$(r).points)))
+$(foreach r,$(ECO_REVISIONS),$(eval ECO_POINT_NETLISTS_$(r) := $(if $(ECO_POINTS_$(r)),$(BUILD)/$(r)/points_old/synth.v $(BUILD)/$(r)/points_new/synth.v)))
+
 ECO_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) $(wildcard tests/cases/*) design.json \
   doc/interface.rst
 ECO_LIBS := $(CELL_LIB) $(SRAM_LIBS)
 
-ECO_TARGETS := src synth equiv equiv-bad gds frozen-list check-final check-gds-layers check-eco-room scan-shift reset-x own-checks views
+ECO_TARGETS := src synth diff-bad equiv equiv-bad gds frozen-list check-final check-gds-layers check-eco-room scan-shift reset-x own-checks views
 .PHONY: $(ECO_REVISIONS) $(foreach t,$(ECO_TARGETS),$(addsuffix -$(t),$(ECO_REVISIONS)))
 
 # $(1) revision
@@ -48,13 +58,41 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/design.json $(SDC_FILES) tools/synth.tcl to
 	@rm -rf $(BUILD)/$(1)/stages
 	$$(call synth_run,$(BUILD)/$(1),$(SDC),$$(addprefix $(BUILD)/$(1)/src/,$(RTL_FILES)))
 
+# The old and the new RTL synthesized with the signals of eco/REV.points kept by name, so that the netlist
+# difference finds the nets where the change enters
+$(BUILD)/$(1)/points_old/synth.v: $(ECO_POINTS_$(1)) scripts/eco_keep.py $(ECO_START_DEPS_$(1)) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+	@echo "synthesis of the RTL that $(1) starts from, with its points kept"
+	@rm -rf $(BUILD)/$(1)/points_old && mkdir -p $(BUILD)/$(1)/points_old
+	python3 scripts/eco_keep.py --points $(ECO_POINTS_$(1)) --side old --src $(ECO_START_SRC_$(1)) --out $(BUILD)/$(1)/points_old
+	$$(call synth_run,$(BUILD)/$(1)/points_old,$(SDC),$$(addprefix $(BUILD)/$(1)/points_old/,$(RTL_FILES)))
+
+$(BUILD)/$(1)/points_new/synth.v: $(ECO_POINTS_$(1)) scripts/eco_keep.py $(BUILD)/$(1)/design.json $(SDC_FILES) tools/synth.tcl tools/tools.mk
+	@echo "synthesis of the RTL of $(1), with its points kept"
+	@rm -rf $(BUILD)/$(1)/points_new && mkdir -p $(BUILD)/$(1)/points_new
+	python3 scripts/eco_keep.py --points $(ECO_POINTS_$(1)) --side new --src $(BUILD)/$(1)/src --out $(BUILD)/$(1)/points_new
+	$$(call synth_run,$(BUILD)/$(1)/points_new,$(SDC),$$(addprefix $(BUILD)/$(1)/points_new/,$(RTL_FILES)))
+
 # Difference of the patched netlist against the database's own netlist
-$(BUILD)/$(1)/change.tcl: $(BUILD)/$(1)/synth.v $(ECO_START_$(1))/final.v scripts/eco_diff.py $(wildcard eco/$(1).exact)
+$(BUILD)/$(1)/change.tcl: $(BUILD)/$(1)/synth.v $(ECO_START_$(1))/final.v scripts/eco_diff.py $(wildcard eco/$(1).exact) \
+  $(ECO_POINTS_$(1)) $(ECO_POINT_NETLISTS_$(1))
 	@echo "netlist difference of $(1)"
 	$(PINNED) python3 scripts/eco_diff.py --base $(ECO_START_$(1))/final.v --changed $(BUILD)/$(1)/synth.v \
-	  $(foreach l,$(ECO_LIBS),--liberty $(l)) --inserted 'scan_out*' $(if $(wildcard eco/$(1).exact),--exact eco/$(1).exact) --tag $(1) --out $$@ > $(BUILD)/$(1)/eco_diff.log 2>&1 \
+	  $(foreach l,$(ECO_LIBS),--liberty $(l)) --inserted 'scan_out*' $(if $(wildcard eco/$(1).exact),--exact eco/$(1).exact) \
+	  $(if $(ECO_POINTS_$(1)),--points $(ECO_POINTS_$(1)) --points-old $(BUILD)/$(1)/points_old/synth.v --points-new $(BUILD)/$(1)/points_new/synth.v) \
+	  --tag $(1) --out $$@ > $(BUILD)/$(1)/eco_diff.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/eco_diff.log; exit 1; }
-	@grep -E 'endpoints|new gates|new register' $(BUILD)/$(1)/eco_diff.log
+	@grep -E 'endpoints|new gates|new register|point|cells for' $(BUILD)/$(1)/eco_diff.log | grep -v 'not in z3'
+
+# See the difference's final comparison fail when one changed pin is left on its old net
+$(1)-diff-bad: $(BUILD)/$(1)/change.tcl
+	@echo "netlist difference of $(1) with a planted fault, which must fail"
+	@if $(PINNED) python3 scripts/eco_diff.py --base $(ECO_START_$(1))/final.v --changed $(BUILD)/$(1)/synth.v \
+	  $(foreach l,$(ECO_LIBS),--liberty $(l)) --inserted 'scan_out*' $(if $(wildcard eco/$(1).exact),--exact eco/$(1).exact) \
+	  $(if $(ECO_POINTS_$(1)),--points $(ECO_POINTS_$(1)) --points-old $(BUILD)/$(1)/points_old/synth.v --points-new $(BUILD)/$(1)/points_new/synth.v) \
+	  --tag $(1) --plant-fault --out $(BUILD)/$(1)/change_bad.tcl > $(BUILD)/$(1)/eco_diff_bad.log 2>&1; then \
+	  echo "the difference passed a planted fault"; exit 1; fi
+	@grep -h 'fault planted\|differs from the changed netlist' $(BUILD)/$(1)/eco_diff_bad.log | cut -c1-160
+	@grep -q 'differs from the changed netlist' $(BUILD)/$(1)/eco_diff_bad.log
 
 $(BUILD)/$(1)/eco_start.odb: $(ECO_START_$(1))/final.odb | $(BUILD)/$(1)
 	cp $$< $$@
@@ -151,7 +189,7 @@ $(1)-reset-x: $(BUILD)/$(1)/design.json $(BENCH_SRAMS) tests/reset/reset_x_tb.sv
 $(1)-frozen-list: $(BUILD)/$(1)/final.odb scripts/eco_except.py
 	python3 scripts/eco_except.py --check signoff/$(DESIGN)_$(1).toml $(BUILD)/$(1)
 
-$(1)-own-checks: $(1)-frozen-list $(1)-check-final $(1)-check-gds-layers $(1)-check-eco-room $(1)-scan-shift $(1)-reset-x $(1)-equiv $(1)-equiv-bad
+$(1)-own-checks: $(1)-diff-bad $(1)-frozen-list $(1)-check-final $(1)-check-gds-layers $(1)-check-eco-room $(1)-scan-shift $(1)-reset-x $(1)-equiv $(1)-equiv-bad
 
 # Hand-off views of the revision, each corner in a session of its own
 $(BUILD)/$(1)/views/$(DESIGN)_%.lib: private B := $(BUILD)/$(1)
