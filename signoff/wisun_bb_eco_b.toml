@@ -16,29 +16,10 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "u_cca_decision.heard",  # new flop on a clock leaf
   "u_config_registers.settings[40]",  # new flop on a clock leaf
-  "_064626_",
-  "_064627_",
-  "_064628_",
-  "_064629_",
-  "_064630_",
-  "_064634_",
-  "_064635_",
-  "_064636_",
-  "_064637_",
-  "_069381_",
   "_069511_",
-  "_076661_",
   "_084664_",
   "_084665_",
   "_084668_",
-  "_085828_",
-  "_085829_",
-  "_085830_",
-  "_085831_",
-  "_085832_",
-  "_085833_",
-  "rebuffer10394",
-  "rebuffer11084",
 ]
 reason = "ECO B changes the CCA decision and one register bit on revision A, whose macros, pins, clock tree and placement stay"
 
