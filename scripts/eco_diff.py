@@ -351,7 +351,11 @@ def resubstitute(change, copier, target, old, label):
     f_old = base.value(old)
     diff = f_new ^ f_old
     if not diff.any():
-        return change.reference_base(old), 0
+        # Equal on every vector, which a rare condition such as a write select can fake
+        smt = Smt()
+        if smt.prove(smt.term(base, 'b', old), smt.term(source, 'c', target)):
+            return change.reference_base(old), 0
+        print(f'eco diff: {label}: equal to the net it reads now on the vectors but not in z3')
 
     # Gates that a copy of each net's cone would add
     unmatched = {}
