@@ -772,6 +772,11 @@ def main():
                 continue
             same = change.all_by_value.get(words.tobytes(), [])
             inverse = change.all_by_value.get((~words).tobytes(), [])
+            # Keep the matches that z3 proves, not those that only the vectors find
+            smt = Smt()
+            old_term = smt.term(points_old, 'o', old_net)
+            same = [net for net in same if smt.prove(old_term, smt.term(base, 'b', net))]
+            inverse = [net for net in inverse if smt.prove(f'(not {old_term})', smt.term(base, 'b', net))]
             if not same and not inverse:
                 print(f'eco diff: point {old_net}: no net of the base has its old function; left')
                 continue
