@@ -1,107 +1,161 @@
 ECO A and ECO B on the routed base
 ==================================
 
-Both changes were built in a clean clone of commit cfb9cd3 by
-``make eco_a-own-checks eco_b-own-checks eco_a-views eco_b-views`` after the
-base had been rebuilt to the same final DEF as before (md5 e511fe66). ECO A
-starts from the base's ``final.odb`` and ECO B from ECO A's. Each DEF came out
-byte-identical to the one built in the working tree (md5 a05d1fcc for ECO A,
-424da74b for ECO B).
+Both changes were built in a clean clone of commit 7a7b286 by ``make signoff
+SIGNOFF_LEVELS="wisun_bb_eco_a wisun_bb_eco_b"``, which rebuilt the base to
+the same final DEF as every build since commit 458a965 (md5 e511fe66), made
+ECO A on the base's ``final.odb`` and ECO B on ECO A's, ran the project's own
+checks and views of both revisions, and then the sign-off command on each.
+Each revision's DEF came out byte-identical to the one built in the working
+tree (md5 1d101f89 for ECO A, 9ededcbf for ECO B). The later commits 1e705e0
+and 2ca0898 only add z3 proofs to the netlist difference (of a net kept on
+vector equality, and of each point's match); the change scripts that the
+difference writes for both revisions are the same with them, which was
+compared file by file.
 
 How a change is made
 --------------------
 
-The patched copy is synthesized with the base's script. The netlist
-difference simulates the database's own netlist and the patched netlist on
-4,096 shared random vectors and finds the register inputs whose function
-changed. It copies each changed cone from the patched netlist and reuses any
-existing net of the same function. The first vectors matched a counter's next
-bit with its present bit, because a carry over 14 bits never occurred, and the
-equivalence proof found the reused gate wrong. Vectors biased to 0.97 and 0.03
-make such carries common, and both changes then passed the proof. A
-substitution at one input of the endpoint's own gate saved 25 cells on ECO A
-but matched on too few vectors and failed the proof, so it was taken out.
+The patched copy of the sources is synthesized with the base's script, and so
+are two more copies: the RTL that the revision starts from and the patched
+RTL, each with the signals that ``eco/REV.points`` names kept by name. The
+netlist difference (``scripts/eco_diff.py``) simulates all netlists on 4,096
+shared vectors, with every register a free input of the same value in each,
+and works in three steps.
 
-A trial sign-off of the first ECO databases found three faults, all fixed
-before this run. The new flops were named without the escaped brackets of the
-synthesized names, so their nets had no parasitics. New loads on existing nets
-raised fanout over 8 and slew over 1 ns, which ``repair_design`` after the
-change now mends. ECO B's new read path missed setup by 0.17 ns where the
-flow had seen +0.07 ns, so the repair now works to a 0.1 ns margin.
+1. Points. For ``take``, the load select of each slice (ECO A), it finds the
+   base's nets that carry the old function, proves the match with z3, and
+   gives the loads of the one net that old logic drives the new function;
+   buffer and inverter trees behind it stay. The new function is built from
+   the net it replaces: the old select where the result does not go to a
+   broadcast victim, and ``victim_bc`` where it does, by one choice gate
+   whose select is the AND of the kept ``to_victim_bc`` and ``open_result``.
+2. Endpoints. Every register input or output port whose function still
+   differs is built the same way from the net that it reads now: one OR,
+   AND, XOR or choice gate with at most three nets of the new cone, chosen
+   where that costs fewer gates than a copy of the cone. Each candidate is
+   proved equal to the new netlist by z3 before it is taken. The vectors
+   alone passed 347 wrong candidates for ECO A, most of them for ``take``,
+   which is 1 in about 100 of the 4,096 vectors.
+3. New registers. Each is copied with its input cone, reusing the least
+   loaded of the base's nets of equal function, so that a new load breaks no
+   fanout limit where a copy of the net has room.
+
+At the end the changed base is simulated again and compared with the new
+netlist at every endpoint; ``eco_REV-diff-bad`` sees that comparison fail when
+one changed pin is left on its old net. The equivalence proofs then judge the
+result in full: the patched synthesis against the patched RTL, and the routed
+netlist against that synthesis.
+
+A first version copied each changed endpoint's whole cone from the patched
+netlist and reused only existing nets of equal function. Synthesis of the
+patched RTL restructures those cones, so it added 285 cells for ECO A and 131
+for ECO B, and both exceeded the specification's budgets.
 
 Figures
 -------
 
+From the flow's logs, the difference's log and the sign-off command's
+``frozen`` and ``goals`` checks of the clean clone:
+
 ==============================  ==================  ==================
 Figure                          ECO A               ECO B
 ==============================  ==================  ==================
-changed endpoints               58                  5
+points where the change enters  ``take``, 4 bits    none
+endpoints built again           1 (read bit 14)     5 (4 busy, bit 16)
 new flops                       4 (``held``)        2 (``heard``, bit 16)
-cells added, by the flow        285                 131
-budget of the specification     about 60 gates and  about 40 gates
-                                a flop per slice    and the bit
-cells removed                   130                 23
+cells from the difference       50                  32
+buffers of ``repair_design``    6                   8
+cells added (sign-off figure)   56                  40
+budget of the specification     64 (about 60 gates  41 (about 40 gates
+                                and a flop a slice) and the bit)
+cells removed                   7                   4
+cells resized                   5                   2
 existing cells moved            2 (repair)          0
-nets routed again, by the flow  520                 247
-allocator loop slack            +1.637 ns           +1.546 ns
-setup, func, slow               +0.877 ns           +0.878 ns
-hold, func, fast                +0.037 ns           +0.038 ns
+nets routed again (sign-off)    172                 95
+allocator loop slack            +1.774 ns           +1.760 ns
+setup, func, slow, the flow     +0.524 ns           +0.510 ns
+setup, func, slow, sign-off     +0.875 ns           +0.756 ns
+hold, func, fast, sign-off      +0.038 ns           +0.038 ns
 scan chains (clk_bb)            1,370/1,371         1,371
 equivalence, two proofs         equivalent          equivalent
 ==============================  ==================  ==================
 
 The base's figures are +0.876 ns of setup, +0.038 ns of hold and +2.734 ns of
-loop slack. The slacks of ECO A come from a sign-off run of the same database
-that stopped before its end (below), those of ECO B from the clean clone's
-run. The cells added exceed the budgets, and the two goals stand in
-``signoff/pending``: the difference copies whole cones where synthesis
-restructured the load selects and the read paths of the new register bits,
-while the changed modules alone synthesize to 18 gates and 4 flops (A) and 28
-gates and 2 flops (B).
-
-Worst paths
------------
-
-From the sign-off's timing reports of ECO B, by mode and corner::
-
-    setup func  slow  +0.878 ns  u_nbr_bank0.u_sram -> u_nbr_bank0.rdata[2]
-    hold  func  fast  +0.038 ns  scan_in[6] -> u_nbr_bank0.rdata[0]
-    setup shift slow  +16.296 ns ring_in_data[7] -> u_ring_node.ring_out_data[7]
-    hold  shift fast  +0.038 ns  scan_in[6] -> u_nbr_bank0.rdata[0]
+loop slack. The flow's setup figure holds the allocator's 77 registers to
+1.25 ns of slack by a larger setup uncertainty, so it is not the sign-off
+slack; the loop slack is the own check's. ECO A's worst loop path now ends at
+a new ``held`` register.
 
 Own checks
 ----------
 
-Both revisions passed every own check: floorplan and scan targets (35 of 35),
-no TopMetal2 or TopVia2 shape, the ECO allowances, the scan shift of every
-chain from X with the new lengths, the four-state reset check of the patched
-RTL, the frozen list of ``scripts/eco_except.py``, and both equivalence
-proofs (the patched synthesis against the patched RTL, and the routed
-netlist against that synthesis). The second proof rejected the start
-database's netlist, which lacks the change, as it must.
+Both revisions passed every own check: the planted fault of the difference
+(found), floorplan and scan targets (35 of 35), no TopMetal2 or TopVia2 shape,
+the ECO allowances, the scan shift of every chain from X with the new
+lengths, the four-state reset check of the patched RTL, the frozen list of
+``scripts/eco_except.py``, and both equivalence proofs. The second proof
+rejected the start database's netlist, which lacks the change, as it must
+(no relation between the registers was found).
+
+Unit testbenches
+----------------
+
+The unit benches of each patched copy (``make -C build/eco_a/src -f
+$PWD/Makefile -I $PWD BUILD=... unit``, and the same for ``eco_b``) passed all
+nine units in the working tree on the patches of this record.
 
 Sign-off
 --------
 
-The sign-off runs of the revisions left out the mutant and gate-level checks,
-which would have run for hours beside the base's closing run. ECO A's first
-run in the clean clone was stopped after 75 minutes to free memory for the
-base's run. ECO A's results below come from the run of the same database in
-the working tree, which passed lock, design, size, structure, placement,
-antenna, grid, equiv, crossings, macros, electrical, parasitics, frozen
-(7 of 7 with the listed exceptions), slack (36 of 36), corners, exceptions,
-constrained, clocks, sdc, rtl and lvs (12 of 12); its drc, routing, power, ir,
-bench and coverage had not finished when it was stopped. A second run in the
-clean clone took lock, design, bench and coverage: the bench passed all 11 runs
-(15 of 15 items, the ``hold`` run included) and coverage passed.
+Both revisions ran the whole sign-off command side by side, on cores 0 to 6
+and 7 to 13 with seven jobs each, in 2 h 44 min (ECO A) and 2 h 30 min
+(ECO B). Verdict lines::
 
-ECO B's run in the clean clone, on four cores, had passed lock, design, size,
-structure, grid, crossings, antenna, frozen (7 of 7), electrical,
-parasitics, slack (36 of 36), corners, placement, rtl, exceptions, clocks,
-constrained, sdc, lvs (12 of 12), bench (16 of 16, all 12 runs, the ``hold``
-and ``carrier`` runs included), power, equiv and routing when this record was
-written; its coverage, macros, ir, drc and goals had not finished. The bench
-printed the same figures as the base (transmit latency 22 cycles, sweep 511
-cycles, allocator commit 1 cycle), and its runs took 48 s together. The rtl check
-rests 323 of 32,077 compare points (the FIR products) on 20,000 random cycles,
-as in the base.
+    SIGNOFF OPEN wisun_bb_eco_a (not signed off): 29 passed; open: mutants;
+      not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN wisun_bb_eco_b (not signed off): 29 passed; open: mutants;
+      not applicable: rebuilt, levels, faults, record
+
+The open item of each is its ``signoff/pending`` row:
+
+    OPEN  mutants  fail all: 76.667 % (at least 85), 23 of 30 caught   (ECO A)
+    OPEN  mutants  fail all: 80 % (at least 85), 24 of 30 caught       (ECO B)
+
+Control logic passed in both (16 of 20, at least 14). The survivors are
+mutations of the same lines as the base's (``signoff/pending``). Every other
+check passed: lock, design, size, structure, placement, antenna, grid,
+crossings, frozen (7 of 7, with the exceptions that ``scripts/eco_except.py``
+wrote), equiv, lvs (12 of 12), electrical, parasitics, slack (36 of 36),
+corners, constrained, clocks, exceptions, sdc, routing, power, coverage, rtl,
+bench (15 of 15 for A, 16 of 16 for B), ir, macros, gatesim (22 of 22 and 24
+of 24), drc (0 violations; 862 rules) and goals (14 of 14, ``cells_added`` and
+``cells_moved`` among them). ``--record`` wrote each revision's figures to
+``runs/signoff.csv``.
+
+==============================  ==================  ==================
+Sign-off figure                 ECO A               ECO B
+==============================  ==================  ==================
+setup, func, slow               +0.875 ns           +0.756 ns
+hold, func, fast and slow       +0.038 / +0.218 ns  +0.038 / +0.218 ns
+setup and hold, shift           +16.296 / +0.038    +16.296 / +0.038
+port skew (clk_bb), clock slew  0.075 ns, 58 ps     0.073 ns, 58 ps
+static IR drop, VDD and VSS     0.082%, 0.073%      0.083%, 0.073%
+power, workload                 42.5 mW             42.5 mW
+coverage, lines and branches    98.7%, 98.0%        98.7%, 98.0%
+utilization after routing       48.3%               48.3%
+bench runs, together            41 s                46 s
+==============================  ==================  ==================
+
+Worst paths, by mode and corner::
+
+    ECO A setup func  slow  +0.875 ns  u_nbr_bank0.u_sram/A_DOUT[2] -> u_nbr_bank0.rdata[2]
+    ECO A hold  func  fast  +0.038 ns  scan_in[6] -> u_nbr_bank0.rdata[0] (SCD)
+    ECO A setup shift slow  +16.296 ns ring_in_data[7] -> u_ring_node.ring_out_data[7]
+    ECO B setup func  slow  +0.756 ns  u_config_registers.access_addr[1] -> u_config_registers.cfg_rdata[16]
+    ECO B hold  func  fast  +0.038 ns  scan_in[6] -> u_nbr_bank0.rdata[0] (SCD)
+    ECO B setup shift slow  +16.296 ns ring_in_data[7] -> u_ring_node.ring_out_data[7]
+
+ECO B's worst setup path is its new read of ``CCA_CTRL`` bit 16, 0.12 ns
+below the base's worst path; the flow repairs only below 0.1 ns, which it
+saw nowhere.

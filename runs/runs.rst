@@ -85,24 +85,35 @@ clocks and estimated wires, so they are estimates.
      - 0 (deck), 0 (router)
      - 48.3% utilization, 1,216,856 um2 of cells
    * - ECO A on the base (eco_runs.rst)
-     - cfb9cd3, clean clone; sign-off in the working tree
-     - GDS, sign-off without mutants and gate level (stopped before drc)
-     - +0.877 sign-off
-     - 0
-     - +0.037 (fast corner)
-     - 0
-     - 0 (router), drc not finished
-     - 285 cells added, 130 removed, 2 moved
-   * - ECO B on ECO A (eco_runs.rst)
-     - cfb9cd3, clean clone
-     - GDS, sign-off without mutants and gate level
-     - +0.878 sign-off
+     - 7a7b286, clean clone
+     - GDS, full sign-off (SIGNOFF OPEN, mutants open)
+     - +0.875 sign-off
      - 0
      - +0.038 (fast corner)
      - 0
-     - 0 (router)
-     - 131 cells added, 23 removed, 0 moved
+     - 0 (deck), 0 (router)
+     - 56 cells added, 7 removed, 2 moved
+   * - ECO B on ECO A (eco_runs.rst)
+     - 7a7b286, clean clone
+     - GDS, full sign-off (SIGNOFF OPEN, mutants open)
+     - +0.756 sign-off
+     - 0
+     - +0.038 (fast corner)
+     - 0
+     - 0 (deck), 0 (router)
+     - 40 cells added, 4 removed, 0 moved
+   * - earlier ECO A and B, whole cones copied (superseded)
+     - cfb9cd3, clean clone
+     - GDS, sign-off without mutants and gate level
+     - +0.877 and +0.878 sign-off
+     - 0
+     - +0.037 and +0.038 (fast corner)
+     - 0
+     - 0 (router), drc not finished
+     - 285 and 131 cells added
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``
-(``make signoff SIGNOFF_RECORD=--record`` in a clean clone of commit cfb9cd3,
-the closing run) and holds the figures that its ``record`` check compares.
+and holds the figures that its ``record`` check compares: the base's rows
+from the closing run (``make signoff SIGNOFF_RECORD=--record`` in a clean
+clone of commit cfb9cd3), and the revisions' rows from their run in a clean
+clone of commit 7a7b286.

@@ -15,3 +15,35 @@ wisun_bb,setup_slack_ns,0.875587
 wisun_bb,synth_cells,61364
 wisun_bb,timed_endpoints,46727
 wisun_bb,wire_length_um,4.24484e+06
+wisun_bb_eco_a,bench_alloc_commit_cycles,1
+wisun_bb_eco_a,bench_hop_sweep_cycles,511
+wisun_bb_eco_a,bench_tx_latency_cycles,22
+wisun_bb_eco_a,cell_area_um2,1.21751e+06
+wisun_bb_eco_a,core_area_um2,4.96938e+06
+wisun_bb_eco_a,die_area_um2,5.07312e+06
+wisun_bb_eco_a,excepted_endpoints,356
+wisun_bb_eco_a,exceptions,19
+wisun_bb_eco_a,hold_slack_ns,0.037987
+wisun_bb_eco_a,max_delays_ns,48.333
+wisun_bb_eco_a,period_ns,8.333
+wisun_bb_eco_a,power_mw,42.4718
+wisun_bb_eco_a,setup_slack_ns,0.875477
+wisun_bb_eco_a,synth_cells,61393
+wisun_bb_eco_a,timed_endpoints,46747
+wisun_bb_eco_a,wire_length_um,4.25577e+06
+wisun_bb_eco_b,bench_alloc_commit_cycles,1
+wisun_bb_eco_b,bench_hop_sweep_cycles,511
+wisun_bb_eco_b,bench_tx_latency_cycles,22
+wisun_bb_eco_b,cell_area_um2,1.21797e+06
+wisun_bb_eco_b,core_area_um2,4.96938e+06
+wisun_bb_eco_b,die_area_um2,5.07312e+06
+wisun_bb_eco_b,excepted_endpoints,356
+wisun_bb_eco_b,exceptions,19
+wisun_bb_eco_b,hold_slack_ns,0.037721
+wisun_bb_eco_b,max_delays_ns,48.333
+wisun_bb_eco_b,period_ns,8.333
+wisun_bb_eco_b,power_mw,42.4877
+wisun_bb_eco_b,setup_slack_ns,0.756263
+wisun_bb_eco_b,synth_cells,61504
+wisun_bb_eco_b,timed_endpoints,46757
+wisun_bb_eco_b,wire_length_um,4.26841e+06
