@@ -221,7 +221,7 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_rules,$(revision))))
 .PHONY: eco-except
 # Picture of the cells that both ECOs added, around the allocator, for the run records
 runs/$(DESIGN)_eco_cells.png: $(BUILD)/eco_b/final.def flow/eco_picture.tcl
-	DESIGN_DIR=$(BUILD)/eco_b PICTURE_AREA="1100 450 2100 900" PICTURE_WIDTH=1200 PICTURE_FILE=$@ \
+	DESIGN_DIR=$(BUILD)/eco_b PICTURE_AREA="1100 450 2100 1250" PICTURE_WIDTH=1200 PICTURE_FILE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(PINNED) openroad -gui -threads $(THREADS) -no_splash -exit flow/eco_picture.tcl \
 	  > $(BUILD)/eco_b/picture.log 2>&1 || { tail -20 $(BUILD)/eco_b/picture.log; exit 1; }
 	@grep '^eco_picture' $(BUILD)/eco_b/picture.log

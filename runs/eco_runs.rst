@@ -87,6 +87,17 @@ loop slack. The flow's setup figure holds the allocator's 77 registers to
 slack; the loop slack is the own check's. ECO A's worst loop path now ends at
 a new ``held`` register.
 
+Picture
+-------
+
+``runs/wisun_bb_eco_cells.png`` (``make runs/wisun_bb_eco_cells.png``, from
+revision B's final DEF of this run, md5 9ededcbf) shows the cells alone
+between x 1,100 and 2,100 um and y 450 and 1,250 um, with the 82 cells that
+the netlist differences of ECO A and B added in green. By the DEF, ECO A's 50
+lie between x 1,164 and 1,622 um and y 597 and 1,142 um, and ECO B's 32
+between x 1,174 and 1,992 um and y 718 and 1,217 um. The 14 buffers of their
+repair carry the tool's names and are not highlighted.
+
 Own checks
 ----------
 
