@@ -521,6 +521,12 @@ You can tell revision B from the others by writing 1 to
 ``CCA_CTRL.carrier_sense`` and reading it back. The behaviour of both changes
 is specified in the interface description, section Revisions.
 
-The figures of revisions A and B come from their own sign-off runs, which are
-still to be recorded. Until then their slack, IR drop, power, clock tree and
-scan figures are not measured.
+The figures of revisions A and B come from their own sign-off runs, in a
+clean clone of commit 7a7b286 (``runs/eco_runs.rst``). Both keep the base's
+hold (+0.038 ns at the fast corner), port skew (at most 0.075 ns), clock
+slew (58 ps), IR drop (0.083% of VDD and 0.073% of VSS at the same feed
+points) and power (42.5 mW). Setup at the slow corner is +0.875 ns in
+revision A and +0.756 ns in revision B, whose worst path is the new read of
+``CCA_CTRL`` bit 16 inside the block; no port budget changes. ECO A adds 56
+cells and ECO B 40, and both leave the ports, pins, outline, macros and the
+clock tree's buffers where the base has them.

@@ -588,13 +588,14 @@ The room required by the allowances (2,000 um2 around ``slice_allocator`` and
 figures above, the allocator's box takes ECO A (about 420 um2) and the
 register bit of ECO B (about 100 um2), and ``cca_decision``'s box takes the
 rest of ECO B (about 160 um2). Twice these needs is about 1,040 and 320 um2,
-within the allowances. The netlist difference that the ECO flow takes against
-the base's synthesized netlist adds more, because it copies the whole cone of
-every register whose next state changes: 217 gates for ECO A (1,838 um2)
-and 103 for ECO B (867 um2). Even that fits in the free row area of the
-routed base, 110,494 um2 around ``slice_allocator`` and 6,990 um2 around
-``cca_decision``, but it exceeds the gate budgets, so step 2 below must reuse
-the existing cones.
+within the allowances. A netlist difference that copies the whole cone of
+every register whose next state changes adds far more, 217 gates for ECO A
+(1,838 um2) and 103 for ECO B (867 um2) in a first trial, because synthesis of
+the changed RTL restructures those cones. That still fits in the free row area
+of the routed base, 110,494 um2 around ``slice_allocator`` and 6,990 um2
+around ``cca_decision``, but it exceeds the gate budgets, so step 2 below
+keeps the existing cones and adds gates at the points where the change
+enters them.
 
 Physical plan
 ~~~~~~~~~~~~~
@@ -606,11 +607,19 @@ ends with a routed, extracted database and a netlist, in this order:
    count as moved instances.
 2. Add the new cells and connect them as the changed RTL does, and name each
    new register as synthesis names the RTL register, so that the equivalence
-   check pairs the registers by name. Where only one input of an existing
-   gate changes its net, such as the load select (``take``) of the channel
-   registers in ECO A and the energy compares in front of the busy registers
-   in ECO B, the script must reconnect or extend the existing gates instead
-   of copying their cones, to stay within the gate budgets.
+   check pairs the registers by name. The existing cones stay. For ECO A,
+   the base's nets that carry the old load select (``take``) of each slice
+   take the new select, and behind them the channel, use-flag and report
+   registers keep their gates. The new select is the old one where the
+   result does not go to a broadcast victim, and ``victim_bc`` where it
+   does: one choice gate for slices 1 to 3, and for slice 0, whose cone
+   builds the terms that the others share, a copy of that cone (12 gates).
+   Bit 14 of the read data is a copy of its cone (13 gates) that reuses the
+   base's nets of equal function. For ECO B, each busy register's new cone
+   reuses the base's energy compare and adds two or three gates, and bit 16
+   of the read data is the old read with one choice gate. Each choice gate is
+   proved equal to the changed netlist before it is taken (see
+   ``runs/eco_runs.rst``).
 3. Place the new cells in free rows next to the cells they connect to, with
    every existing instance locked. ECO A's cells go near the use-flag
    registers of the allocator (about x 1,490 to 1,560 um, y 650 to 700 um),

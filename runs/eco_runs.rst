@@ -27,13 +27,20 @@ and works in three steps.
    base's nets that carry the old function, proves the match with z3, and
    gives the loads of the one net that old logic drives the new function;
    buffer and inverter trees behind it stay. The new function is built from
-   the net it replaces: the old select where the result does not go to a
-   broadcast victim, and ``victim_bc`` where it does, by one choice gate
-   whose select is the AND of the kept ``to_victim_bc`` and ``open_result``.
+   the net it replaces where that is cheaper than a copy of its cone: the old
+   select where the result does not go to a broadcast victim, and
+   ``victim_bc`` where it does, by one choice gate whose select is the AND of
+   the kept ``to_victim_bc`` and ``open_result``. Slice 0 comes first and
+   pays for those shared terms, so its select is a copy of its cone (12
+   cells); slices 1 to 3 take the choice gate (5, 4 and 4 cells with their
+   ``victim_bc`` terms).
 2. Endpoints. Every register input or output port whose function still
    differs is built the same way from the net that it reads now: one OR,
    AND, XOR or choice gate with at most three nets of the new cone, chosen
-   where that costs fewer gates than a copy of the cone. Each candidate is
+   where that costs fewer gates than a copy of the cone. ECO B's ``busy[0]``
+   and bit 16 of the read data are so built (2 cells each); ECO A's bit 14
+   (13 cells) and ECO B's other busy registers (2 or 3 cells each, reusing
+   the base's energy compare) are copies. Each candidate is
    proved equal to the new netlist by z3 before it is taken. The vectors
    alone passed 347 wrong candidates for ECO A, most of them for ``take``,
    which is 1 in about 100 of the 4,096 vectors.
