@@ -13,14 +13,30 @@ own clock. The block is flat, with twelve SRAM macros.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not declared. The
-closing run of `make signoff` for the base, in a clean clone of commit
-cfb9cd3 (`runs/closing_signoff.rst`), is the source of the base's figures
-below unless a row names another run. Its open item is the mutant score, which
-stands in `signoff/pending` with its cause. The two engineering changes are
-built, proved equivalent to their RTL and pass every own check, but their
-sign-off runs left out the mutant and gate-level checks, and their cell counts
-exceed the specification's budgets (`runs/eco_runs.rst`).
+**Release 1.0** is declared at the commit that adds this text, with the
+misses below standing open: the sign-off command ends SIGNOFF OPEN, not
+SIGNOFF PASS, for the base and for both revisions, and nothing of this
+release is signed off. The one open item of each is the mutant score over all
+modules, which stands in `signoff/pending` with its figure and cause.
+
+- Base: the closing run of `make signoff` in a clean clone of commit cfb9cd3
+  (`runs/closing_signoff.rst`): SIGNOFF OPEN, 28 checks passed, mutants 23 of
+  30 (26 needed). No input of the base's sign-off has changed since (the
+  later commits change only the ECO flow, its records and the documents), and
+  every build gives the same final DEF (md5 e511fe66).
+- Revision A (the base and ECO A) and revision B (revision A and ECO B): one
+  `make signoff SIGNOFF_LEVELS="wisun_bb_eco_a wisun_bb_eco_b"` in a clean
+  clone of commit 7a7b286 built the base, both ECOs, their own checks and
+  views, and ran the sign-off command on both revisions side by side
+  (`runs/eco_runs.rst`). Revision B: SIGNOFF OPEN, 29 checks passed, mutants
+  24 of 30. Revision A: SIGNOFF OPEN, 29 checks passed, mutants 23
+  of 30. ECO A adds 56 cells (budget 64) and ECO B 40 (budget 41), and both
+  netlists are proved equal to their patched RTL.
+
+The base's sign-off was not run again beside the revisions', since three
+sign-off runs side by side had nearly filled the machine's 47 GB of memory
+before. The cells that the two ECOs added are shown in
+`runs/wisun_bb_eco_cells.png`.
 
 ### RTL freeze
 
@@ -35,32 +51,33 @@ build since commit 458a965).
 
 ## Targets and results
 
-The base's figures come from the closing run and the revision's from its own
-sign-off run in the same clean clone of commit cfb9cd3 (`runs/eco_runs.rst`),
-which left out the mutant and gate-level checks.
+The base's figures come from the closing run in a clean clone of commit
+cfb9cd3, and revision B's from its sign-off run in a clean clone of commit
+7a7b286, unless a row names another run. Revision A's figures are in
+`runs/eco_runs.rst`.
 
 | target | specification | base | revision B (ECO A and B) | run |
 |---|---|---|---|---|
-| clk_bb setup, slow corner, 5% OCV | >= 0 at 8.333 ns | +0.876 ns | +0.878 ns | clean clone of cfb9cd3 |
-| hold, slow and fast corners | >= 0 | +0.038 ns fast, +0.218 ns slow | +0.038 ns fast, +0.217 ns slow | clean clone of cfb9cd3 |
-| shift mode (25 MHz) | >= 0 | +16.296 ns setup, +0.038 ns hold | +16.296 ns, +0.038 ns | clean clone of cfb9cd3 |
-| clk_ring | 50 ns | met in func and shift | met | clean clone of cfb9cd3 |
-| port skew, clock slew | sign-off limits | 0.075 ns (at most 0.5), 56 ps (at most 150) | pass (clocks check) | clean clone of cfb9cd3 |
-| power, workload | (reported) | 42.4 mW | power check passed | clean clone of cfb9cd3 |
-| transmit request to synth_load | <= 26 cycles | 22 cycles | 22 cycles | clean clone of cfb9cd3 |
-| allocator commit | 1 cycle | 1 cycle | 1 cycle | clean clone of cfb9cd3 |
-| allocator loop slack | >= 1.25 ns, slow corner | +2.734 ns | +1.546 ns (ECO A alone +1.637 ns) | own check, clean clone of cfb9cd3 |
-| cells | about 32,000 (bar 64,000) | 61,364 after synthesis | ECO A adds 285, ECO B 131 (**over** the budgets of about 64 and 41) | clean clone of cfb9cd3 |
-| cells moved by an ECO | <= 300 | | 2 (A), 0 (B) | clean clone of cfb9cd3 |
-| outline | 2:1, long edge north, 46% start | 3,152.64 x 1,576.26 um core, 48.3% after routing | the same outline, pins and order | closing run, cfb9cd3 |
-| static IR drop | <= 2% per rail | 0.082% VDD, 0.073% VSS, fed at the plan's 168 TopMetal2 crossings a net | not run | closing run, cfb9cd3 |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no TopMetal2 or TopVia2 shape in the GDS | the same | own check, both revisions |
-| DRC, LVS | clean, no waiver | 0 violations, LVS pass | LVS pass; DRC not finished | clean clone of cfb9cd3 |
-| gate-level simulation | every run, both netlists | pass, 4 starts each, on this commit's bench | not run | closing run, cfb9cd3 |
-| scan | every chain shifts | 1,370/1,371 and 147 | 1,371 and 147 | own check, both revisions |
-| equivalence of the ECO netlist | proved against the changed RTL | | equivalent (two proofs each) | own check, both revisions |
-| mutants | 26 of 30, 14 of 20 | 23 of 30 (**open**), 16 of 20 | not run | closing run, cfb9cd3 |
-| coverage | 90% of lines and branches | 98.3% lines, 97.7% branches | pass on revision A; not finished on B | clean clone of cfb9cd3 |
+| clk_bb setup, slow corner, 5% OCV | >= 0 at 8.333 ns | +0.876 ns | +0.756 ns (the new read path of `CCA_CTRL` bit 16) | clones of cfb9cd3 and 7a7b286 |
+| hold, slow and fast corners | >= 0 | +0.038 ns fast, +0.218 ns slow | +0.038 ns fast, +0.218 ns slow | clones of cfb9cd3 and 7a7b286 |
+| shift mode (25 MHz) | >= 0 | +16.296 ns setup, +0.038 ns hold | +16.296 ns, +0.038 ns | clones of cfb9cd3 and 7a7b286 |
+| clk_ring | 50 ns | met in func and shift | met in func and shift | clones of cfb9cd3 and 7a7b286 |
+| port skew, clock slew | sign-off limits | 0.075 ns (at most 0.5), 56 ps (at most 150) | 0.073 ns, 58 ps | clones of cfb9cd3 and 7a7b286 |
+| power, workload | (reported) | 42.4 mW | 42.5 mW | clones of cfb9cd3 and 7a7b286 |
+| transmit request to synth_load | <= 26 cycles | 22 cycles | 22 cycles | clones of cfb9cd3 and 7a7b286 |
+| allocator commit | 1 cycle | 1 cycle | 1 cycle | clones of cfb9cd3 and 7a7b286 |
+| allocator loop slack | >= 1.25 ns, slow corner | +2.734 ns | +1.760 ns (ECO A alone +1.774 ns) | own check, clean clones of cfb9cd3 and 7a7b286 |
+| cells | about 32,000 (bar 64,000) | 61,364 after synthesis | ECO A adds 56 (budget 64), ECO B 40 (budget 41) | clones of cfb9cd3 and 7a7b286 |
+| cells moved by an ECO | <= 300 | | 2 (A), 0 (B) | clones of cfb9cd3 and 7a7b286 |
+| outline | 2:1, long edge north, 46% start | 3,152.64 x 1,576.26 um core, 48.3% after routing | the same outline, pins and order; 48.3% | clones of cfb9cd3 and 7a7b286 |
+| static IR drop | <= 2% per rail | 0.082% VDD, 0.073% VSS, fed at the plan's 168 TopMetal2 crossings a net | 0.083% VDD, 0.073% VSS | clones of cfb9cd3 and 7a7b286 |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no TopMetal2 or TopVia2 shape in the GDS | the same | own check, both clones |
+| DRC, LVS | clean, no waiver | 0 violations, LVS pass | 0 violations, LVS pass | clones of cfb9cd3 and 7a7b286 |
+| gate-level simulation | every run, both netlists | pass, 4 starts each | pass (24 of 24 items) | clones of cfb9cd3 and 7a7b286 |
+| scan | every chain shifts | 1,370/1,371 and 147 | 1,371 and 147 | own check, both clones |
+| equivalence of the ECO netlist | proved against the changed RTL | | equivalent (two proofs each, A and B) | own check, clean clone of 7a7b286 |
+| mutants | 26 of 30, 14 of 20 | 23 of 30 (**open**), 16 of 20 | 24 of 30 (**open**), 16 of 20 | clones of cfb9cd3 and 7a7b286 |
+| coverage | 90% of lines and branches | 98.3% lines, 97.7% branches | 98.7% lines, 98.0% branches | clones of cfb9cd3 and 7a7b286 |
 
 ## What is closed and what is open
 
@@ -72,23 +89,20 @@ reference models, the RTL with unit testbenches, the top-level testbench, the
 constraints of the `func` and `shift` modes, and the flow from synthesis to
 GDS and the hand-off views, for the base and for both revisions. Each
 revision is made by a script on the routed database (`flow/eco_a.tcl`,
-`flow/eco_b.tcl`), and its netlist is proved equal to its patched RTL.
+`flow/eco_b.tcl`) within the specification's cell and move budgets, its
+netlist is proved equal to its patched RTL, and every check of the sign-off
+command passes on it but the mutant score.
 
 Open:
 
-- the mutant score over all modules (the bench now catches the timing-recovery
+- the mutant score over all modules: 23 of 30 for the base and revision A,
+  24 of 30 for revision B, against 26 (the bench catches the timing-recovery
   and reset-phase survivors; the rest change no output by reasoning that the
   tool's proof did not settle, see `signoff/pending`);
-- the cells that each ECO adds, which exceed the specification's budgets,
-  because the netlist difference copies whole changed cones from the
-  resynthesized RTL (`signoff/pending`);
-- the revisions' mutant and gate-level checks, ECO A's DRC, routing, power
-  and IR checks, ECO B's DRC, IR, macros and coverage checks (not finished
-  when this commit was made), and the sign-off verdicts of both revisions;
-- the bench's runs take 44 to 53 s together against the 40 s that the
-  sign-off command suggests, because the long receive run carries a 2,047-byte frame at
+- the bench's runs take 41 to 53 s together against the 40 s that the sign-off
+  command suggests, because the long receive run carries a 2,047-byte frame at
   300 kb/s (55 ms of simulated time);
-- release 1.0.
+- nothing is signed off: only SIGNOFF PASS would sign a level off.
 
 The cell count is twice the plan's estimate (see `doc/plan.rst`, Size).
 
@@ -122,6 +136,7 @@ own checks, each with a bad input on which it must fail, are:
 | `reset-x` | no output unknown after each reset, in four-state RTL simulation |
 | `eco_*-equiv` | the revision's netlist against its patched RTL, in two proofs |
 | `eco_*-frozen-list` | the revision's frozen exceptions against what its ECO changed |
+| `eco_*-diff-bad` | the netlist difference's final comparison, on a change with one pin left on its old net |
 
 `make eco_a` and `make eco_b` build the two revisions on the routed base
 (`eco_*-own-checks` and `eco_*-views` for their checks and views), and `make
@@ -140,7 +155,8 @@ The project needs these installed tools:
 - the team's synthesis, place-and-route, simulation and equivalence tools,
   whose versions and use are in `tools/README.rst`;
 - OpenROAD (layout pictures), Verilator (the sign-off bench runs), KLayout
-  with its Python module, `patch`, and Python 3 with NumPy.
+  with its Python module, `patch`, Python 3 with NumPy, and Z3 (the proofs of
+  the ECO netlist difference).
 
 ## Layout of the repository
 
@@ -148,7 +164,7 @@ The project needs these installed tools:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench |
-| `eco/` | the engineering changes as patches to a copy of the sources |
+| `eco/` | the engineering changes as patches to a copy of the sources, and the points where each enters the base |
 | `tests/` | unit testbenches, own test inputs (`cases/`), cell models for simulation |
 | `model/` | reference models and generators |
 | `constraints/` | SDC by mode |
