@@ -9,6 +9,9 @@ RTL_FILES := rtl/wisun_pkg.sv $(filter-out rtl/wisun_pkg.sv,$(sort $(wildcard rt
 SDC       ?= constraints/func.sdc
 SDC_FILES := $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc))
 
+# Spare cells in the base, for a metal-only ECO B (0 builds the base of release 1.x without them)
+BASE_SPARES ?= 1
+
 include tools/tools.mk
 
 .SECONDEXPANSION:
@@ -17,6 +20,7 @@ include tests/scan/scan.mk
 include tests/reset/reset.mk
 include flow/backend.mk
 include flow/eco.mk
+include flow/census.mk
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk $(SDC_FILES)
 
@@ -60,7 +64,6 @@ $(B)/synth.v: $(B)/synth.inputs
 	$(call stop_clock,synth)
 
 # Spare cells for later metal-only changes, in a stage between global placement and scan stitching
-BASE_SPARES ?= 0
 STITCH_FROM := $(if $(filter 1,$(BASE_SPARES)),spares,place_global)
 
 # Layout stages, each from the one before

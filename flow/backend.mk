@@ -116,7 +116,8 @@ SIGNOFF_START_$(DESIGN)_eco_b ?= next
 
 SIGNOFF_REVISIONS = $(patsubst $(DESIGN)_%,%,$(filter $(DESIGN)_eco_%,$(SIGNOFF_LEVELS)))
 
-signoff: own-checks views $(foreach r,$(SIGNOFF_REVISIONS),$(r)-own-checks $(r)-views $(r)-gds)
+signoff: own-checks views $(foreach r,$(SIGNOFF_REVISIONS),$(r)-own-checks $(r)-views $(r)-gds) \
+  $(if $(filter 1,$(BASE_SPARES)),check-spares check-spares-bad)
 	bash scripts/signoff_levels.sh $(BUILD) "$(SIGNOFF_RECORD)" $(foreach level,$(SIGNOFF_LEVELS),\
 	  $(level):$(SIGNOFF_CPUS_$(level)):$(SIGNOFF_JOBS_$(level)):$(SIGNOFF_START_$(level)))
 

@@ -25,22 +25,23 @@ $(foreach r,$(ECO_REVISIONS),$(eval ECO_POINT_NETLISTS_$(r) := $(if $(ECO_POINTS
 ECO_SCRIPT_eco_a := flow/eco_a.tcl
 ECO_SCRIPT_eco_b := flow/eco_b.tcl
 $(foreach r,$(ECO_REVISIONS),$(eval ECO_SIGNOFF_$(r) := signoff/$(DESIGN)_$(r).toml))
+ECO_SIGNOFF_eco_b := signoff/$(DESIGN)_eco_b_all_layers.toml
 
 # Spare cells of a base built with BASE_SPARES=1, by the prefix and mix of flow/settings.tcl
 spare_setting = $(shell echo 'source flow/settings.tcl; puts $(1)' | tclsh)
 SPARE_PREFIX = $(call spare_setting,$$spare_prefix)
-SPARE_CELLS = $(call spare_setting,[lsort -unique [concat [dict keys $$spare_mix_room] [dict keys $$spare_mix_grid]]])
+SPARE_CELLS = $(filter-out sg13g2_antennanp,$(call spare_setting,[lsort -unique [concat [dict keys $$spare_mix_room] [dict keys $$spare_mix_grid]]]))
 ECO_DIFF_SPARES = $(if $(filter 1,$(BASE_SPARES)), --spares '$(SPARE_PREFIX)*')
 
 # ECO B as a metal-only change on a spared revision A: its difference is synthesized from the spare mix's
 # gates alone and mapped onto the free spares, and no cell is added, removed, moved or resized
-ECO_B_METAL ?= 0
+ECO_B_METAL ?= $(BASE_SPARES)
 ifeq ($(ECO_B_METAL),1)
 ifneq ($(BASE_SPARES),1)
 $(error ECO_B_METAL=1 needs a base with spares, BASE_SPARES=1)
 endif
 ECO_SCRIPT_eco_b := flow/eco_b_metal.tcl
-ECO_SIGNOFF_eco_b := signoff/$(DESIGN)_eco_b_metal.toml
+ECO_SIGNOFF_eco_b := signoff/$(DESIGN)_eco_b.toml
 ECO_CHECKS_eco_b := check-mask-change eco_b-metal-bad
 ECO_EXCEPT_eco_b := --metal
 $(BUILD)/eco_b/synth.v $(BUILD)/eco_b/points_old/synth.v $(BUILD)/eco_b/points_new/synth.v: export SYNTH_CELLS = $(SPARE_CELLS)

@@ -428,7 +428,7 @@ proc write_scan_chains {} {
 }
 
 # Tell whether a spare cell is free: its tied inputs still hang on tie cells and nothing reads its output
-# A spare flop's output always feeds its scan chain, and its clock and scan pins are wired in the base.
+# A spare flop's output always feeds its scan chain, and its clock, reset and scan pins are wired in the base.
 proc spare_free {inst} {
   set flop [expr {[$inst findITerm SCD] ne "NULL"}]
   foreach iterm [$inst getITerms] {
@@ -440,7 +440,7 @@ proc spare_free {inst} {
       }
       continue
     }
-    if {![$iterm isInputSignal] || ($flop && $pin ni {D RESET_B})} {
+    if {![$iterm isInputSignal] || ($flop && $pin ne "D")} {
       continue
     }
     if {$net eq "NULL"} {

@@ -138,6 +138,22 @@ proc net_copies {net} {
   return $copies
 }
 
+# The net that a net copies through buffers and inverters, and whether it is inverted
+# Repair buffers the reset tree with inverter pairs as well as buffers.
+proc signal_root {net} {
+  set inverted 0
+  while {[set driver [output_term $net]] ne "NULL"} {
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^sg13g2_inv_} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [list [$net getName] $inverted]
+}
+
 # Of the copies of a net with fewer loads than the limit, the one with a pin nearest to a place, and that pin
 # A port's own net is left out where its buffer gives a copy, so that the port keeps its one load.
 proc nearest_copy {net place limit} {
@@ -548,6 +564,7 @@ foreach cell $cells {
   }
 }
 set lifted_cells {}
+set resets_kept 0
 foreach cell $cells {
   lassign $cell name function sequential pins
   set spare [dict get $mapping $name]
@@ -569,6 +586,13 @@ foreach cell $cells {
       continue
     }
     if {$sequential && $pin eq "Q"} {
+      continue
+    }
+
+    # Leave a spare flop's reset where the base put it, on a copy of the reset that the change names
+    if {$sequential && $pin eq "RESET_B" && [$term getNet] ne "NULL" && [lindex $ref 0] in {port net}
+        && [signal_root [$term getNet]] eq [signal_root [base_net $ref]]} {
+      incr resets_kept
       continue
     }
     set net [metal_net $ref $place]
@@ -597,6 +621,7 @@ foreach rewire $eco_rewires {
   $term connect $net
 }
 puts "eco: [llength $cells] spares taken, [llength $eco_rewires] endpoints connected again"
+puts "eco: $resets_kept spare flops kept the reset of the base"
 
 # Put dont_touch back on the taken spares and the tie nets
 foreach inst $lifted_cells {
@@ -902,6 +927,11 @@ set usage   [dict create]
 set used_in [dict create]
 set listing [open $out_dir/eco_spares.txt w]
 puts $listing [format "%-24s %-12s %5s %5s" cluster function used free]
+set names [dict create]
+dict for {name spare} $mapping {
+  dict set names [$spare getName] $name
+}
+set taken [open $out_dir/eco_spares_taken.txt w]
 set rows [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -915,8 +945,11 @@ foreach inst [$block getInsts] {
   dict incr rows "$cluster [cell_function $master] $state"
   if {$state eq "used"} {
     dict lappend used_in $place [cell_function $master]
+    set name [expr {[dict exists $names [$inst getName]] ? [dict get $names [$inst getName]] : "(buffer of a changed net)"}]
+    puts $taken [format "%-40s %-22s %s" [$inst getName] $master $name]
   }
 }
+close $taken
 foreach key [lsort [lsort -unique [lmap {key count} $rows {lrange $key 0 1}]]] {
   lassign $key cluster function
   set counts [lmap state {used free} {expr {[dict exists $rows "$cluster $function $state"] ? [dict get $rows "$cluster $function $state"] : 0}}]

@@ -71,16 +71,18 @@ set place_timing_driven  1
 # Spare cells
 set spare_prefix     spare_
 set spare_flop       sg13g2_sdfrbpq_1
+set spare_reset_stage u_reset_sync_bb.stage2
 set spare_tie_fanout 8
 set spare_mix_room {
   sg13g2_inv_1 6 sg13g2_nand2_1 4 sg13g2_nor2_1 2 sg13g2_nand3_1 1 sg13g2_nor3_1 3
   sg13g2_a21oi_1 2 sg13g2_o21ai_1 1 sg13g2_a22oi_1 1 sg13g2_a221oi_1 2 sg13g2_mux2_1 1
   sg13g2_xor2_1 1 sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_buf_2 3 sg13g2_dlygate4sd3_1 1
-  sg13g2_sdfrbpq_1 2
+  sg13g2_sdfrbpq_1 2 sg13g2_antennanp 3
 }
 set spare_mix_grid {
   sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
   sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_2 2 sg13g2_dlygate4sd3_1 1 sg13g2_sdfrbpq_1 1
+  sg13g2_antennanp 2
 }
 set spare_rows_room 3
 set spare_rows_grid 2

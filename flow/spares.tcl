@@ -15,6 +15,28 @@ if {$clock eq "NULL" || $scan_en eq "NULL"} {
   error "no net clk_bb or scan_en"
 }
 
+# Find the synchronized clk_bb reset, the output of the test-mode mux behind the synchronizer's last stage
+set stage2 [$block findNet $spare_reset_stage]
+if {$stage2 eq "NULL"} {
+  error "no net $spare_reset_stage"
+}
+set resets {}
+foreach iterm [$stage2 getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [$inst findITerm S] ne "NULL"} {
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend resets [$output getNet]
+      }
+    }
+  }
+}
+if {[llength $resets] != 1} {
+  error "expected one test-mode mux behind $spare_reset_stage, found [llength $resets] outputs"
+}
+set reset [lindex $resets 0]
+puts "spares: flop resets on [$reset getName], behind [$stage2 getName]"
+
 # Index the rows by their lower edge
 set site   [[lindex [$block getRows] 0] getSite]
 set site_w [$site getWidth]
@@ -80,14 +102,12 @@ proc block_corner {cx cy width rows} {
   return $best
 }
 
-# Count the inputs that a mix ties low, and the flops' resets that it ties high
+# Count the inputs that a mix ties low
 proc tie_loads {mix} {
   set low 0
-  set high 0
   foreach {master count} $mix {
     if {$master eq $::spare_flop} {
       incr low $count
-      incr high $count
       continue
     }
     foreach mterm [[$::db findMaster $master] getMTerms] {
@@ -96,7 +116,7 @@ proc tie_loads {mix} {
       }
     }
   }
-  return [list $low $high]
+  return $low
 }
 
 # Pack masters into rows of equal width, widest first, and return the width and each master's row and offset
@@ -139,9 +159,8 @@ proc tie_net {name master pin} {
 
 # Add one cluster at a centre (um)
 proc add_cluster {name cx cy mix rows} {
-  lassign [tie_loads $mix] low high
-  set lows  [expr {int(ceil(double($low) / $::spare_tie_fanout))}]
-  set highs [expr {int(ceil(double($high) / $::spare_tie_fanout))}]
+  set lows  [expr {int(ceil(double([tie_loads $mix]) / $::spare_tie_fanout))}]
+  set highs 1
   set masters [concat [lrepeat $lows sg13g2_tielo] [lrepeat $highs sg13g2_tiehi]]
   foreach {master count} $mix {
     lappend masters {*}[lrepeat $count $master]
@@ -175,18 +194,14 @@ proc add_cluster {name cx cy mix rows} {
     incr index
   }
 
-  # Share the tie cells among the inputs, and hold the flops' resets high
-  set low_nets  {}
-  set high_nets {}
+  # Share the tie cells among the inputs, and put the flops' resets on the synchronized reset
+  set low_nets {}
   foreach {master net} $ties {
     if {$master eq "sg13g2_tielo"} {
       lappend low_nets $net
-    } else {
-      lappend high_nets $net
     }
   }
   set low 0
-  set high 0
   foreach inst $cells {
     set flop [expr {[[$inst getMaster] getName] eq $::spare_flop}]
     foreach iterm [$inst getITerms] {
@@ -199,8 +214,7 @@ proc add_cluster {name cx cy mix rows} {
       } elseif {$flop && $pin in {SCE SCD}} {
         $iterm connect $::scan_en
       } elseif {$flop && $pin eq "RESET_B"} {
-        $iterm connect [lindex $high_nets [expr {$high / $::spare_tie_fanout}]]
-        incr high
+        $iterm connect $::reset
       } else {
         $iterm connect [lindex $low_nets [expr {$low / $::spare_tie_fanout}]]
         incr low

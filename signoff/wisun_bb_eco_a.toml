@@ -1,4 +1,4 @@
-# Sign-off configuration of wisun_bb, revision A: the base with ECO A
+# Sign-off configuration of wisun_bb, revision A: the base with its spare cells and ECO A
 include = ["signoff/wisun_bb.limits.toml", "signoff/wisun_bb.common.toml"]
 design = "build/eco_a/design.json"
 
@@ -7,7 +7,7 @@ synth = "build/eco_a/synth.v"
 def = "build/eco_a/final.def"
 gds = "build/eco_a/final.gds"
 
-# ECO A is made on the signed-off base
+# ECO A is made on the routed base, whose spare cells it leaves as they are
 [frozen]
 start = "build/wisun_bb/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
@@ -18,8 +18,6 @@ except = [
   "u_slice_allocator.held[1]",  # new flop on a clock leaf
   "u_slice_allocator.held[2]",  # new flop on a clock leaf
   "u_slice_allocator.held[3]",  # new flop on a clock leaf
-  "_052462_",  # moved by the repair
-  "hold27554",  # moved by the repair
   "_085801_",
   "_085802_",
   "_091814_",
