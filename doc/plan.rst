@@ -1313,13 +1313,16 @@ and two rows), and detailed placement legalizes it with the other cells.
 Ties and outputs
 ~~~~~~~~~~~~~~~~
 
-Every input of a spare gate, buffer and delay cell is tied low, and so is the
-D of each spare flip-flop. The tie cells of a cluster are shared by its
-inputs, at most 8 on each (the fanout limit), which gives 9 tielo in a room
-cluster and 3 in a grid cluster. A tie cell for each input, as the tree
-stage's tie repair makes elsewhere, would take 68 and 23. Each cluster also
-keeps one tiehi without a load, so that a decomposition can hold a NAND input
-high by metal alone. Outputs and the diodes' pins stay unconnected. Tied low,
+Every input of a spare gate, buffer and delay cell is tied low, and so are
+the D of each spare flip-flop and the pin of each spare diode. The tie cells
+of a cluster are shared by these pins, at most 8 on each (the fanout limit),
+which gives 9 tielo in a room cluster (71 pins) and 4 in a grid cluster (25
+pins). A tie cell for each pin, as the tree stage's tie repair makes
+elsewhere, would take 71 and 25. Each cluster also keeps one tiehi without a
+load, so that a decomposition can hold a NAND input high by metal alone.
+Outputs stay unconnected. A diode's pin goes on the tie net rather than
+floating, so that the netlist and the layout give it the same net, and a
+metal-only change takes it off the tie net like any other input. Tied low,
 the spares leak less than tied high, except NOR2, NOR3, OR2, AOI221, the
 buffer and the delay cell, which leak up to 55 pW a cell more. A metal-only
 change takes a spare by cutting the wires from its inputs to the tie net and
@@ -1393,30 +1396,39 @@ buffers and delay cells, so that step must skip dont_touch cells.
 
 The database refuses to connect or disconnect a pin of a dont_touch instance
 or to connect a pin to a dont_touch net, and a dont_touch flop stops the tree
-builder (ODB-0370). The spare flip-flops therefore get the flag at the end of
-the tree stage, once they sit on their leaves, and keep it through routing,
-``route_eco`` and ECO A. Until then only their scan connections keep them from
-being swept as dead logic, and the census below catches a flop that repair
-resized. For the same reason ECO A never inserts a new flop next to a spare
-flip-flop in a chain, and an ECO lifts the flag on exactly the spares that it
-takes and on the tie nets whose pins it moves, and on nothing else.
+builder (ODB-0370). The spare flip-flops therefore carry the flag only
+through the repair stage, whose ``repair_design`` upsized three of them on
+long scan wires in the first build with spares (census of that build). The
+flag comes off before the tree stage, so that ECO A can still insert its new
+flops into a chain beside a spare flip-flop. From the tree on, only their
+scan connections keep them from being swept as dead logic, and the census
+below catches a flop that a later repair resized. ECO A's own check stops
+the change when it moved, resized or removed any spare. An ECO lifts the flag
+on exactly the spares that it takes and on the tie nets whose pins it moves,
+and on nothing else.
 
 Spare census
 ~~~~~~~~~~~~
 
-A census of every spare runs at the end of each stage from the spare stage on,
-and after ECO A and ECO B. It lists the 1,614 cells by name with their master,
-their dont_touch flag, the net on each input and the loads of each output, and
-for a flip-flop the clock port and clock gates above its CLK and the driver of
-its RESET_B. It fails on any difference from the stage before except those
-that the stage makes on purpose: the stitch connects SCD and Q, repair may put
-a reset buffer in front of RESET_B, detailed placement legalizes the
-locations, and the tree stage puts CLK on a leaf and sets the flops' flag.
-After the tree every spare flop must sit on a ``clk_bb`` leaf with no clock
-gate above it. After ECO A nothing may differ, and after ECO B exactly the
-spares that it took. The census also counts the spares by kind and adds them
-to the cell count of the revision's synthesized netlist, which the size bar
-judges (see Cost). The census is to be written.
+``make check-spares`` (``scripts/spare_census.py``) takes a census of every
+spare in the DEF of each stage from the spare stage on, and in the final DEFs
+of revisions A and B. It lists the 1,680 cells by name with their master,
+their placement, the net on each input and the loads of each output, and for
+a flip-flop the clock gates and buffers above its CLK up to ``clk_bb`` and
+the root driver of its RESET_B through buffers and inverter pairs. It fails
+on any difference from the stage before except those that the stage makes on
+purpose: the stitch connects SCD and Q, repair may buffer RESET_B, SCE and SCD
+behind the same root, the stages that run detailed placement legalize the
+locations by up to 50 um in x and 20 um in y, and the tree stage puts CLK on a
+leaf. After the tree every spare flop must sit on a ``clk_bb`` leaf with no
+clock gate above it, and its RESET_B root must be that of the
+``config_registers`` flops. After ECO A nothing may differ, and after ECO B
+exactly the spares that ``build/eco_b/eco_spares_taken.txt`` lists, each of
+which must differ. The census also counts the spares by kind and adds them to
+the cell count of revision A's synthesized netlist, which the size bar judges
+(see Cost). The dont_touch flags are not in a DEF, so the census does not see
+them. ``make check-spares-bad`` moves one spare input and resizes one spare
+in a copy of the final DEF, which the census must fail.
 
 Place in the flow
 ~~~~~~~~~~~~~~~~~
@@ -1450,7 +1462,7 @@ ECO B in the second stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ECO B in the second stepping is made on revision A's final database and
-changes wires and vias only. Its script, which is to be written, runs these
+changes wires and vias only. Its script (``flow/eco_b_metal.tcl``) runs these
 steps and stops at the first that fails:
 
 1. Open revision A's final database with its filler cells in place and read
@@ -1478,15 +1490,18 @@ steps and stops at the first that fails:
    miss is mended only by a script that takes a free spare buf_2 or delay
    cell in reach, wires it into the net, routes the net again and times
    again. The router's own repair is not used, because it adds or resizes
-   cells. That script is to be written.
+   cells. The script runs up to three such rounds.
 9. Check antennas. A violation is mended by routing the net's last run into
    the gate on a higher layer, or by wiring a free spare diode beside the
    gate to the net, and the check runs again. A violation left stops the
-   script, which never inserts a diode.
-10. Run the census, which must show the taken spares changed and nothing else,
-    and compare every instance with revision A's by name, master, location
-    and orientation, filler cells included, before sign-off's frozen check
-    does the same.
+   script, which never inserts a diode. This step is not in the script yet,
+   so the sign-off antenna check on revision B is the only antenna check of
+   the metal-only change.
+10. Compare every instance with revision A's by name, master, location and
+    orientation, filler cells included, before sign-off's frozen check does
+    the same, and write the taken spares to
+    ``build/eco_b/eco_spares_taken.txt``. ``make check-spares`` then must
+    show exactly those spares changed and nothing else.
 11. Write the GDS and compare it with revision A's layer by layer
     (``make check-mask-change``). The comparison fails when any layer but the
     metal and via layers differs, Cont, the front-end layers and their fill
@@ -1497,10 +1512,13 @@ steps and stops at the first that fails:
     its goals set ``cells_added``, ``cells_moved`` and ``cells_resized`` to 0.
 
 The taken spares keep their names, because the frozen comparison could read a
-renamed instance as one cell removed and another added. The
-project's equivalence run is given a map from each taken spare flop to the
-name of its register in the RTL, and sign-off's equivalence check handles
-renamed registers. The gates of the old cones that the change leaves without a
+renamed instance as one cell removed and another added. The list of taken
+spares names the cell of the difference that each one stands for, the
+register's name for a flop (``u_cca_decision.heard`` and
+``u_config_registers.settings[40]``). The project's equivalence run needs no
+map, because it leaves registers free rather than pairing them by name, and
+sign-off's equivalence check passed on the renamed registers in an ``--only``
+run. The gates of the old cones that the change leaves without a
 load stay in place, since removing them would change the base layers.
 
 Before the first stepping's base layers are released, this procedure runs as
@@ -1508,8 +1526,9 @@ a trial on revision A's final database with the spares, followed by revision
 B's full sign-off. The trial's mapping report, the fast-corner hold and
 removal of every path into a used spare, the slew of every net that it
 touched, and the allowance check's named paths, each at 1.25 ns or more on
-both ECO databases, decide whether the base can be released. The trial is
-not yet run.
+both ECO databases, decide whether the base can be released. The trial ran
+on a first spared build (``runs/eco_b_metal.rst``), and the sign-off run of
+release 2.0 is revision B's full sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -1525,10 +1544,11 @@ not yet run.
    * - every cell mapped
      - each cell of the difference on a free spare of its kind within reach,
        or built by the decomposition table
-     - the mapping report of the trial (to be written)
+     - the mapping lines of ``build/eco_b/eco.log`` and
+       ``build/eco_b/eco_spares.txt``
    * - spares accounted for
      - exactly the taken spares changed, every other spare tied and flagged
-     - the census (to be written)
+     - ``make check-spares``
    * - chains unchanged
      - 1,382 or 1,383 flops a ``clk_bb`` chain, as in revision A, and every
        scan flop in a chain
@@ -1547,22 +1567,24 @@ not yet run.
    * - equivalence
      - revision B's netlist equal to its RTL, and the unused spares
        unobservable
-     - ``make eco_b-equiv`` with the map (to be written), the sign-off
+     - ``make eco_b-equiv``, the sign-off
        equivalence and RTL checks
 
 Cost
 ~~~~
 
-The 74 clusters hold 1,614 cells: 82 flip-flops, 156 buf_2, 74 delay cells,
-156 antenna diodes, 344 tie cells and 802 gates. They cover 18,528 um2, about
-0.77% of the free row area, of which the diodes take 849 um2 (17,679 um2 and
-0.73% without them).
+The 74 clusters hold 1,680 cells: 82 flip-flops, 156 buf_2, 74 delay cells,
+156 antenna diodes, 410 tie cells and 802 gates. They cover 19,008 um2, about
+0.79% of the free row area, of which the diodes take 849 um2 (18,159 um2 and
+0.75% without them). These are the counts of the spared base's final DEF,
+from the census and the kit's LEF sizes.
 
 The size bar is the 64,000 cells of the locked limits (``cells`` in
 ``signoff/wisun_bb.limits.toml``), twice the 32,000 that the requirements
 plan. A revision's synthesized netlist with the spares added must stay under
-it. Revision A's 61,393 synthesized cells and the 1,614 spares make 63,007,
-993 below the bar, and ECO B in the second stepping adds no cell. The
+it. Revision A's 61,405 synthesized cells and the 1,680 spares make 63,085,
+915 below the bar (``make check-spares``), and ECO B in the second stepping
+adds no cell. The
 sign-off size check judges only the synthesized netlist, with buffers and
 ties aside, against 1.5 times the bar, and does not see the spares, because
 they come in after synthesis, so the census adds them. The spares serve no
@@ -1586,13 +1608,16 @@ room cluster and 11 um2 in a grid cluster), and all of its room around
 A's four flops join, which were counted at 187 and 50 free slots without
 spares, so ``make check-eco-room`` measures the leaves again on the base as
 built. For the metal-only ECO B the room and leaf allowances measure
-nothing that it can use. The check is therefore to gain the coverage of ECO
-B's difference by free spares in reach, which must be 1 on revision A. That
-part is to be written.
+nothing that it can use, so the check also counts the free spares of each
+function within reach of each room against what ECO B's difference needs
+there (``CHECK_SPARES``). On the spared base it found 108,251 um2 free around
+``slice_allocator`` and every function of ECO B's need in reach, and
+``make check-eco-spares-bad`` sees it fail where ``cca_decision`` would need
+one AOI221 more than its clusters hold.
 
 Sign-off reads power at ``typ_1p20V_25C``, its default, since ``signoff/``
 names no power corner. In the kit's Liberty for that corner, the spares leak
-0.213 uW in their tied states (0.212 uW without the diodes), 1.2% of
+0.217 uW in their tied states (0.216 uW without the diodes), 1.2% of
 revision A's 17.53 uW. A spare flip-flop leaks 656 pW, a gate 44 to 224 pW, a delay cell 410 pW, a tie cell
 58 pW and a diode 4 pW. The spare flip-flops also draw clock power. In
 revision B's power run, ``u_config_registers.settings[40]``, a flop on a leaf
