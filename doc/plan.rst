@@ -365,12 +365,15 @@ Timing repair on the routed database
 ------------------------------------
 
 The stage ``route_eco`` follows detailed routing. It times the routed database
-on the parasitics that detailed routing extracted. Where no setup or hold
-slack is negative it keeps the database unchanged. Otherwise it repairs setup
-and then hold with the placed cells locked, takes the wires off every net whose
-pins changed or moved, and routes those nets again on the incremental global
-routes. The margins can be raised through ``ECO_SETUP_MARGIN`` and
-``ECO_HOLD_MARGIN``.
+on the parasitics that detailed routing extracted. Where no setup slack is
+negative and no hold slack is below 0.03 ns it keeps the database unchanged.
+Otherwise it repairs setup and then hold with the placed cells locked, takes
+the wires off every net whose pins changed or moved, and routes those nets
+again on the incremental global routes. The hold margin keeps room for an
+ECO's rerouting: on the spared base, which had kept 17 ps at an SRAM pin
+without it, ECO A's rerouting took 19 ps there, and ECO A's repair then
+added 22 buffers for that one miss. The margins can be set through
+``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN``.
 
 Hand-off views
 --------------

@@ -8,7 +8,11 @@ set_sram_hold_margin
 
 # Time on the wires that detailed routing extracted
 read_spef $out_dir/route_detail.spef
-set eco_hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
+
+# Keep some hold on the routed base. ECO A's rerouting took 19 ps of hold from an SRAM pin of the spared
+# base, which had kept 17 ps, and its repair then added 22 buffers for that one miss.
+set route_hold_margin 0.03
+set eco_hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $route_hold_margin}]
 set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 set setup_slack [expr {1e9 * [sta::worst_slack_cmd max]}]
 set hold_slack  [expr {1e9 * [sta::worst_slack_cmd min]}]

@@ -18,6 +18,7 @@ except = [
   "u_slice_allocator.held[1]",  # new flop on a clock leaf
   "u_slice_allocator.held[2]",  # new flop on a clock leaf
   "u_slice_allocator.held[3]",  # new flop on a clock leaf
+  "hold28957",  # moved by the repair
   "_085801_",
   "_085802_",
   "_091814_",
