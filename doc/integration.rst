@@ -411,51 +411,53 @@ the northernmost, of equal length within one flip-flop. Chain ``n`` runs from
      - revision B
    * - 0
      - ``clk_bb``
-     - 1,370
-     - 1,370
-     - 1,371
+     - 1,381
+     - 1,382
+     - 1,382
    * - 1
      - ``clk_bb``
-     - 1,370
-     - 1,371
-     - 1,371
+     - 1,382
+     - 1,382
+     - 1,382
    * - 2
      - ``clk_bb``
-     - 1,370
-     - 1,371
-     - 1,371
+     - 1,382
+     - 1,383
+     - 1,383
    * - 3
      - ``clk_bb``
-     - 1,370
-     - 1,370
-     - 1,371
+     - 1,382
+     - 1,382
+     - 1,382
    * - 4
      - ``clk_bb``
-     - 1,370
-     - 1,371
-     - 1,371
+     - 1,382
+     - 1,383
+     - 1,383
    * - 5
      - ``clk_bb``
-     - 1,370
-     - 1,371
-     - 1,371
+     - 1,382
+     - 1,382
+     - 1,382
    * - 6
      - ``clk_bb``
-     - 1,371
-     - 1,371
-     - 1,371
+     - 1,382
+     - 1,383
+     - 1,383
    * - 7
      - ``clk_ring``
      - 147
      - 147
      - 147
 
-Each engineering change inserts its new flip-flops into the ``clk_bb`` chains
-that an equal split of the new total makes one longer, never at a chain's end.
-ECO A adds 4 flip-flops (9,595 on ``clk_bb``) and ECO B adds 2 more (9,597).
-The ECO run writes the resulting lengths to ``build/eco_a/scan_chains.rpt`` and
-``build/eco_b/scan_chains.rpt``, and the scan shift of each revision's routed
-netlist found these lengths (own check, clean clone of cfb9cd3).
+The base carries 82 spare flip-flops, which shift with the others, so its
+``clk_bb`` chains hold 9,673 flip-flops. ECO A inserts its 4 new flip-flops
+into the ``clk_bb`` chains that an equal split of the new total makes one
+longer, never at a chain's end (9,677). ECO B uses two of the spare
+flip-flops and changes no chain, so revision B has revision A's chains. The
+ECO runs write the lengths to ``build/eco_a/scan_chains.rpt`` and
+``build/eco_b/scan_chains.rpt``, and the scan shift of each level's routed
+netlist found these lengths (own checks in the working tree of e6547c5).
 
 .. list-table::
    :header-rows: 1
@@ -479,8 +481,8 @@ netlist found these lengths (own check, clean clone of cfb9cd3).
 ``scan_en`` selects the scan input of every flip-flop and opens every clock
 gate. ``test_mode`` bypasses the reset synchronizers, so the resets reach the
 registers directly. Hold both resets high while the chains shift, because an
-asserted reset clears them. The longest chain (1,371 flip-flops in every
-revision) shifts in 55 us at 25 MHz. Both controls are static. Each mode
+asserted reset clears them. The longest chain (1,383 flip-flops in
+revision A and B, 1,382 in the base) shifts in 55.3 us at 25 MHz. Both controls are static. Each mode
 holds them constant, and no path from them is timed. Only the functional and
 the shift modes are constrained, so a capture with ``test_mode`` at 1 is not
 timed.
