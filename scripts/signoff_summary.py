@@ -50,7 +50,7 @@ def main():
     for level, (folder, report) in reports.items():
         last = open(os.path.join(args.build, f"signoff-{level}.log")).read().strip().splitlines()[-1]
         passed = sum(check["status"] == "pass" for check in report["checks"].values())
-        open_checks = [name for name, check in report["checks"].items() if check["status"] in ("open", "fail")]
+        open_checks = [name for name, check in report["checks"].items() if check["status"] in ("open", "fail", "error")]
         rows.append([level, report["verdict"], str(passed), ", ".join(open_checks) or "none", f"``{last}``"])
     print(table(["level", "verdict", "checks passed", "open or failed", "last line"], rows))
 
