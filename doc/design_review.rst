@@ -310,9 +310,9 @@ on revision A in the second stepping, was reviewed by a reviewer who had no
 part in it and was given only the requirements and the plan. Seven failing
 cases were worked by hand from the figures of those two documents, several of
 them with sub-cases. The plan was corrected for each, or states the limit
-where it cannot be closed. The spare stage is not yet in the flow, so none of
-the checks named below has run on a base with spares, and those marked "to be
-written" do not exist yet.
+where it cannot be closed. The checks named below exist and have run on the
+spared base of release 2.0, and the sign-off checks on the release 2.0 run's
+three levels.
 
 .. list-table::
    :header-rows: 1
@@ -332,8 +332,9 @@ written" do not exist yet.
      - A table of ECO B's need by room and function against each room's
        clusters, with an ECO A-sized change at the allocator. The claim of
        twice is dropped, and the ratios that are tight are named.
-     - trial ECO B's mapping report (to be written), coverage in
-       ``make check-eco-room`` (to be written)
+     - the mapping lines of ``build/eco_b/eco.log`` and
+       ``build/eco_b/eco_spares.txt``, the spare count of
+       ``make check-eco-room`` and ``make check-eco-spares-bad``
    * - P1b
      - The all-layer ECO puts the register bit next to the threshold's
        flops inside the allocator's box, while the spare table counts its
@@ -345,7 +346,8 @@ written" do not exist yet.
        ``config_registers``, since all their inputs are the register file's
        access registers. The all-layer placement no longer applies to the
        metal-only ECO B.
-     - trial ECO B's mapping report (to be written)
+     - the mapping lines of ``build/eco_b/eco.log`` (37 spares of
+       ``config_registers`` taken)
    * - P1c
      - The plan had no rule for a function that runs out or has no spare in
        reach, and taking the nearest spare one cell at a time can leave a
@@ -355,15 +357,15 @@ written" do not exist yet.
        hard bound. A kind that runs out is built from spares in reach by a
        fixed decomposition table, and otherwise the mapping stops and lists
        each unmapped cell with its nearest spare and the distance.
-     - trial ECO B on revision A with spares, then revision B's full
-       sign-off (not yet run)
+     - the metal-only ECO B on revision A (four cells built by the table),
+       revision B's sign-off in the release 2.0 run
    * - P2a
      - A used spare flop needs an ungated ``clk_bb`` leaf. The plan gets
        this by construction, but nothing checks it afterwards.
      - moderate
      - The spare census traces every spare flop's CLK after the tree and
        fails on a clock gate above it or a port other than ``clk_bb``.
-     - spare census (to be written), sign-off clock checks on revision B
+     - ``make check-spares``, sign-off clock checks on revision B
    * - P2b
      - A stitch that chained only the swapped flops would leave the 82
        spares out of every chain while a shift check still passed.
@@ -386,7 +388,7 @@ written" do not exist yet.
        an ordinary load, so repair sizes the reset tree for them in the
        base and ECO B moves no reset.
      - sign-off slack check (recovery and removal) and crossing check on
-       the base, spare census (to be written)
+       the base, ``make check-spares`` (RESET_B root of every spare flop)
    * - P2d
      - The hold margins of +0.29 to +0.45 ns were measured on the leaves
        that the all-layer ECOs chose, and a spare sits on another leaf with
@@ -398,9 +400,9 @@ written" do not exist yet.
        spare delay cell. The record takes the allocator's clusters. The
        crossing is bounded by clock in the constraints and named by the
        bridge's registers in sign-off, so it covers a spare flop unchanged.
-     - trial ECO B's fast-corner hold and removal on every path into a
-       used spare (not yet run), sign-off slack and crossing checks on
-       revision B
+     - the fast-corner hold of each changed endpoint in
+       ``build/eco_b/eco.log`` (+0.427 and +0.679 ns at the two used spare
+       flops), sign-off slack and crossing checks on revision B
    * - P3a
      - One wire cost of 3.4 ps per um for every complex gate is too low for
        NOR3 (4.3), AOI221 (3.85) and OAI21 (3.7), and the allocator leaves
@@ -409,7 +411,8 @@ written" do not exist yet.
      - serious
      - Reach is given per kind and place in a table, from each kind's
        measured cost plus 1.7 ps per um for its input wire.
-     - trial ECO B's sign-off at the slow and fast corners (not yet run)
+     - revision B's sign-off slack at the slow and fast corners in the
+       release 2.0 run
    * - P3b
      - The text capped reach at 250 um while the table gave 300 um, NOR3
        reaches the slew limit at 270 um, several kinds were never measured
@@ -437,7 +440,8 @@ written" do not exist yet.
      - serious
      - At least 5 buf_2 between rooms are counted in the mix and in the
        need, 17 buffers in all with the difference and the repair.
-     - trial ECO B's mapping report and slew report (to be written)
+     - the buffering lines of ``build/eco_b/eco.log`` (19 changed nets over
+       250 um took a spare buf_2), sign-off electrical check on revision B
    * - P3e
      - Reach was measured on databases without spares, and "repairs with
        spare buffers only" had no tool behind it, since the router's repair
@@ -445,7 +449,9 @@ written" do not exist yet.
      - serious
      - The mapping reads slack from the database that it works on, and a
        script that takes free spare buffers and delay cells does the repair.
-     - spare repair script (to be written), trial ECO B (not yet run)
+     - the repair rounds of ``flow/eco_b_metal.tcl``, which found no miss on
+       a changed net in any run, so its branch that takes a spare buffer or
+       delay cell has not run yet
    * - P4
      - The plan gave the size bar as 64,000 cells and also as 1.5 times
        64,000, and the size check never sees the spares. The spares also
@@ -453,11 +459,11 @@ written" do not exist yet.
        cell.
      - moderate
      - One bar, the 64,000 cells of the locked limits, held by the
-       synthesized netlist with the spares added (63,007 for revision A).
+       synthesized netlist with the spares added (63,085 for revision A).
        The spares are carried because revision B must be made on revision
        A without a change to its base layers.
-     - spare census count (to be written), sign-off size check on the
-       synthesized netlists
+     - ``make check-spares`` (the count against the bar), sign-off size
+       check on the synthesized netlists
    * - P5
      - The spares raise the utilization that the floorplan check judges,
        the plan gave neither the figures nor the tolerance, and the room and
@@ -469,7 +475,7 @@ written" do not exist yet.
        measured again on the base as built, and the room check gains ECO
        B's coverage by spares.
      - ``make check-floorplan`` (CI), ``make check-final``,
-       ``make check-eco-room`` on the base, coverage (to be written)
+       ``make check-eco-room`` on the base with its spare count
    * - P6
      - The ECO procedure began by removing every fill cell, and decap cells
        and density fill were not mentioned. Fill drawn again could change
@@ -488,7 +494,7 @@ written" do not exist yet.
      - The metal-only ECO B has its own steps and its own cases, and the
        physical plan and its cases say that they hold for ECO A and today's
        ECO B.
-     - trial ECO B (not yet run)
+     - the metal-only ECO B on revision A (``flow/eco_b_metal.tcl``)
    * - P7b
      - The dont_touch flag that keeps repair off the spares also makes the
        database refuse to reconnect their pins and their tie nets, so the
@@ -497,28 +503,30 @@ written" do not exist yet.
      - The ECO lifts the flag on exactly the spares it takes and on the tie
        nets whose pins move, sets it again on the tie nets, and reports the
        flagged spares before and after.
-     - trial ECO B's report (not yet run), spare census (to be written)
+     - the dont_touch lines of ``build/eco_b/eco.log`` (64 spares and 36 tie
+       nets lifted and set again), ``make check-spares``
    * - P7c
      - The spare flops had no dont_touch, so repair could resize them, and
        no step checked that every spare survived each stage.
      - serious
-     - The spare flops get dont_touch at the end of the tree stage, and
-       ``fold_tie_chains`` skips dont_touch cells. A census after every
-       stage fails on any unplanned change.
-     - spare census (to be written)
+     - The spare flops carry dont_touch through the repair stage, which had
+       upsized three of them in the first spared build, and ``fold_tie_chains``
+       skips dont_touch cells. A census of every stage fails on any
+       unplanned change.
+     - ``make check-spares`` and ``make check-spares-bad``
    * - P7d
      - A tie net that loses a pin must still tie the spares left on it.
      - minor
      - Already handled by the sharing of tie cells. The plan now routes the
        tie nets that lost a pin again.
-     - spare census (to be written), sign-off structure check
+     - ``make check-spares``, sign-off structure check
    * - P7e
      - A metal-only change cannot add an antenna diode, and ECO B's long
        nets are likely to need some.
      - serious
      - Every cluster carries one spare diode for each of its buffers (156
-       in all). The ECO mends a violation by a higher layer or a spare
-       diode, checks again and stops on any left.
+       in all). The ECO is to mend a violation by a higher layer or a spare
+       diode, but that step is not in its script yet.
      - sign-off antenna check on revision B
    * - P7f
      - The equivalence checks pair registers by name, a taken spare keeps
@@ -526,12 +534,14 @@ written" do not exist yet.
        timing exception naming a spare would still apply once it is used.
      - moderate
      - The taken spares keep their names, since a rename could read as a
-       removed and an added cell. The project's equivalence run gets a map
-       to the RTL names. No exception names a spare. CI already runs the
+       removed and an added cell. The project's equivalence run leaves
+       registers free, so it needs no map, and the list of taken spares
+       names the register each used spare flop stands for. No exception
+       names a spare. CI already runs the
        flow through scan stitching, which follows the spare stage, so its
        checks see the spares.
-     - ``make equiv`` and ``make check-stage`` in CI, ``make eco_b-equiv``
-       with the map (to be written), sign-off equivalence, RTL and
+     - ``make equiv`` and ``make check-stage`` in CI, ``make eco_b-equiv``,
+       sign-off equivalence, RTL and
        constrained checks on revisions A and B
    * - P7g
      - The physical plan said the shift check splits the ``clk_bb`` flops

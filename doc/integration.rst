@@ -11,7 +11,9 @@ constraints. The ports and registers are specified in the interface
 description (Interface of wisun_bb), which this page does not repeat.
 
 Coordinates are in um from the die's lower left corner. Every measured figure
-is the base's and is given with the run that measured it.
+is the base's and is given with the run that measured it. Figures of runs
+before release 2.0 (commit db5c2de) are those of the base without spare
+cells, and the Revisions section gives the release 2.0 figures.
 
 Outline
 -------
@@ -513,22 +515,64 @@ Revisions
      - ``SLICE_STATE.held`` (bit 14), ``CCA_CTRL.carrier_sense`` (bit 16)
      - ``make eco_b-views``, ``build/eco_b/views``
 
-Both changes are made on the routed base. The ports and their timing, the
-outline, the pins and their order, the macros, the clock tree and the
-placement of every untouched instance stay as in the base, and only the scan
-chain lengths above change at the chip's level. In the base, bit 14 of
-``SLICE_STATE`` reads 0. In the base and revision A, bit 16 of ``CCA_CTRL``
-reads 0 and a write to it is ignored. No register holds the revision number.
-You can tell revision B from the others by writing 1 to
-``CCA_CTRL.carrier_sense`` and reading it back. The behaviour of both changes
-is specified in the interface description, section Revisions.
+Revision A is made on the routed base and changes every layer, so the base
+and revision A are two layouts of one first stepping. Revision B is the
+second stepping. It keeps revision A's base layers and changes only metal and
+via layers, because ECO B is wired from the spare cells that the base
+carries (82 flip-flops and 1,598 gates, buffers, delay cells, diodes and tie
+cells in 74 clusters). The ports and their timing, the outline, the pins and
+their order, the macros, the clock tree and the placement of every instance
+stay as in revision A, and revision B adds, removes, moves and resizes no
+cell. Only the scan chain lengths above change at the chip's level, between
+the base and revision A. In the base, bit 14 of ``SLICE_STATE`` reads 0. In
+the base and revision A, bit 16 of ``CCA_CTRL`` reads 0 and a write to it is
+ignored. No register holds the revision number. You can tell revision B from
+the others by writing 1 to ``CCA_CTRL.carrier_sense`` and reading it back.
+The behaviour of both changes is specified in the interface description,
+section Revisions.
 
-The figures of revisions A and B come from their own sign-off runs, in a
-clean clone of commit 7a7b286 (``runs/eco_runs.rst``). Both keep the base's
-hold (+0.038 ns at the fast corner), port skew (at most 0.075 ns), clock
-slew (58 ps), IR drop (0.083% of VDD and 0.073% of VSS at the same feed
-points) and power (42.5 mW). Setup at the slow corner is +0.875 ns in
-revision A and +0.756 ns in revision B, whose worst path is the new read of
-``CCA_CTRL`` bit 16 inside the block; no port budget changes. ECO A adds 56
-cells and ECO B 40, and both leave the ports, pins, outline, macros and the
-clock tree's buffers where the base has them.
+The second stepping needs new masks for the layers below only. ``make
+check-mask-change`` compares revision A's and revision B's GDS layer by layer
+and writes the layers that differ to ``build/eco_b/mask_changes.txt``. It
+fails when a layer below Metal1 differs. Every other layer, Activ, GatPoly,
+Cont, the implants and TopMetal1 among them, is the same in both GDS files,
+so revision B reuses revision A's masks for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - GDS layer
+   * - Metal1
+     - 8/0
+   * - Via1
+     - 19/0
+   * - Metal2
+     - 10/0
+   * - Via2
+     - 29/0
+   * - Metal3
+     - 30/0
+   * - Via3
+     - 49/0
+   * - Metal4
+     - 50/0
+   * - Via4
+     - 66/0
+   * - Metal5
+     - 67/0
+
+For the chip, revision B keeps revision A's outline, pins, pin positions and
+power connections, which its sign-off frozen check holds. Its timing views,
+netlist and GDS differ from revision A's, so take all of revision B's views
+(``make eco_b-views``) for the chip's second stepping.
+
+The figures of the three levels come from the sign-off run of release 2.0,
+in a clean clone of commit db5c2de (``runs/release_2_0.rst``). All three keep
+the base's hold (+0.080 ns at the fast corner), port skew (0.061 ns), IR
+drop (0.087% of VDD and 0.067% of VSS at the same feed points) and power
+(44.0 to 44.1 mW). Clock slew is 61 ps in the base and 89 ps in revisions A
+and B. Setup at the slow corner is +0.823 ns in the base and revision A and
++0.504 ns in revision B, whose worst path is the new register bit of
+``CCA_CTRL`` inside the block; no port budget changes. ECO A adds 57 cells
+and moves 1, and ECO B adds, moves and resizes none.

@@ -1626,4 +1626,6 @@ revision A's 17.53 uW. A spare flip-flop leaks 656 pW, a gate 44 to 224 pW, a de
 revision B's power run, ``u_config_registers.settings[40]``, a flop on a leaf
 without a clock gate whose data rarely changes, takes 5.17 uW. The 82 spares
 would add about 0.42 mW to the 42.5 mW of the workload, besides their share of
-the tree buffers.
+the tree buffers. The sign-off run of release 2.0 measured 44.0 mW for the
+spared base against 42.4 mW for release 1.1's base, 1.1 mW more of it in the
+clock network and 0.4 mW in the sequential cells.

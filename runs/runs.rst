@@ -111,6 +111,15 @@ clocks and estimated wires, so they are estimates.
      - 0
      - 0 (deck), 0 (router)
      - DEFs e511fe66, 1d101f89, 9ededcbf as before
+   * - release 2.0: spared base, revision A, metal-only revision B at once (release_2_0.rst)
+     - db5c2de, clean clone
+     - GDS, full sign-off of all three levels (SIGNOFF OPEN for the base and revision A, SIGNOFF FAIL for revision B)
+     - +0.823 sign-off (base and A), +0.504 sign-off (B)
+     - 0
+     - +0.080 (fast corner, all three)
+     - 0
+     - 0 (deck), 0 (router)
+     - 48.8% utilization, 1,680 spares, ECO A 57 cells added, ECO B none
    * - ECO A on the spared base (eco_b_metal.rst)
      - 438437c and uncommitted changes, working tree
      - GDS
@@ -140,7 +149,6 @@ clocks and estimated wires, so they are estimates.
      - 285 and 131 cells added
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``
-and holds the figures that its ``record`` check compares: the base's rows
-from the closing run (``make signoff SIGNOFF_RECORD=--record`` in a clean
-clone of commit cfb9cd3), and the revisions' rows from their run in a clean
-clone of commit 7a7b286.
+and holds the figures that its ``record`` check compares, from the release
+2.0 run (``make signoff SIGNOFF_RECORD=--record`` in a clean clone of commit
+db5c2de).
