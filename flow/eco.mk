@@ -45,6 +45,19 @@ ECO_SIGNOFF_eco_b := signoff/$(DESIGN)_eco_b.toml
 ECO_CHECKS_eco_b := check-mask-change eco_b-metal-bad
 ECO_EXCEPT_eco_b := --metal
 $(BUILD)/eco_b/synth.v $(BUILD)/eco_b/points_old/synth.v $(BUILD)/eco_b/points_new/synth.v: export SYNTH_CELLS = $(SPARE_CELLS)
+# Sign-off's equivalence check proves the routed netlist against files.synth. The spare mix's synthesis
+# builds the unchanged logic from other gates too, and the hop engine's dividers, which the routed
+# revision B keeps from revision A, then left 20 next states undecided in the release 2.0 run. Sign-off
+# therefore reads a synthesis of the same RTL with the base's full cell set, as revision A's is made.
+ECO_SIGNOFF_SYNTH_eco_b := $(BUILD)/eco_b/signoff_synth/synth.v
+$(BUILD)/eco_b/signoff_synth/synth.v: export SYNTH_CELLS :=
+$(BUILD)/eco_b/signoff_synth/synth.v: $(BUILD)/eco_b/design.json $(SDC_FILES) tools/synth.tcl tools/tools.mk
+	@echo "synthesis of eco_b with the base's cells, for sign-off's equivalence check"
+	@mkdir -p $(BUILD)/eco_b/signoff_synth && rm -rf $(BUILD)/eco_b/signoff_synth/stages
+	$(call synth_run,$(BUILD)/eco_b/signoff_synth,$(SDC),$(addprefix $(BUILD)/eco_b/src/,$(RTL_FILES)))
+.PHONY: eco_b-signoff-synth
+eco_b-signoff-synth: $(ECO_SIGNOFF_SYNTH_eco_b)
+signoff: $(if $(filter eco_b,$(SIGNOFF_REVISIONS)),$(ECO_SIGNOFF_SYNTH_eco_b))
 endif
 
 # Note which kind of change revision B was last made by, so that a change of ECO_B_METAL makes it again

@@ -3,7 +3,7 @@ include = ["signoff/wisun_bb.limits.toml", "signoff/wisun_bb.common.toml"]
 design = "build/eco_b/design.json"
 
 [files]
-synth = "build/eco_b/synth.v"
+synth = "build/eco_b/signoff_synth/synth.v"
 def = "build/eco_b/final.def"
 gds = "build/eco_b/final.gds"
 
