@@ -63,3 +63,20 @@ $(U)/bench_%.log: $(BENCH_FILES) design.json
 	@grep '^FIGURE' $@ || true
 
 bench: $(foreach r,$(BENCH_RUNS),$(U)/bench_$(r).log)
+
+# Probe beside survivor 8 of the sign-off draw (the load enable of slice 2's oscillator carry inverted):
+# rxlong on a copy of the RTL with that mutation and the unchanged phase computed beside it. It is no
+# check: it prints each change of the phase difference, each word change that can cause one, and the
+# bench's verdict, and fails only when the run ends without a verdict.
+PROBE_8 := $(U)/probe_8
+PROBE_8_PATCH := tests/cases/mutant_8_probe.patch
+.PHONY: probe-survivor-8
+probe-survivor-8: $(BENCH_FILES) $(PROBE_8_PATCH) design.json
+	@rm -rf $(PROBE_8) && mkdir -p $(PROBE_8)
+	@cp -r rtl $(PROBE_8)/rtl
+	@patch -s -d $(PROBE_8) -p1 --no-backup-if-mismatch < $(PROBE_8_PATCH)
+	@printf '%s\n' +define+FUNCTIONAL $(patsubst rtl/%,$(PROBE_8)/rtl/%,$(BENCH_FILES)) > $(PROBE_8)/bench.f
+	@echo "bench +test=rxlong on $(PROBE_8)/rtl, with mutant 8 and its probe"
+	@$(call sim_run,$(PROBE_8)/bench.f,wisun_bb_tb,1) +test=rxlong > $(PROBE_8)/rxlong.log 2>&1 || true
+	@grep -E '^PROBE|^BENCH (PASS|FAIL)' $(PROBE_8)/rxlong.log
+	@grep -qE '^BENCH (PASS|FAIL)' $(PROBE_8)/rxlong.log || { tail -20 $(PROBE_8)/rxlong.log; echo "probe-survivor-8: no verdict"; exit 1; }
