@@ -568,7 +568,8 @@ netlist and GDS differ from revision A's, so take all of revision B's views
 (``make eco_b-views``) for the chip's second stepping.
 
 The figures of the three levels come from the sign-off run of release 2.0,
-in a clean clone of commit db5c2de (``runs/release_2_0.rst``). All three keep
+in a clean clone of commit db5c2de (``runs/release_2_0.rst``); revision B's
+sign-off ran again in a clean clone of 6b3ae89 with the same figures. All three keep
 the base's hold (+0.080 ns at the fast corner), port skew (0.061 ns), IR
 drop (0.087% of VDD and 0.067% of VSS at the same feed points) and power
 (44.0 to 44.1 mW). Clock slew is 61 ps in the base and 89 ps in revisions A

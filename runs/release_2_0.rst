@@ -292,5 +292,73 @@ whose routed netlist differed only by repair. The project's own proof
 (``make eco_b-equiv``) proved the routed netlist equal to the same synthesis,
 and that synthesis equal to the RTL, in this run's own checks. A synthesis
 netlist for revision B that keeps revision A's structure outside the changed
-modules would remove the cause. It is not made, and the miss stands in
-``signoff/pending``.
+modules would remove the cause. The next section gives the fix and revision
+B's run with it.
+
+Revision B with its own sign-off synthesis
+------------------------------------------
+
+Commit 6b3ae89 gives revision B's sign-off a synthesis of revision B's
+patched RTL by the base's script with the full cell set, as revision A's is
+made (``build/eco_b/signoff_synth/synth.v``, target ``eco_b-signoff-synth``,
+in ``flow/eco.mk``). The metal-only change still maps its difference from the
+spare-mix synthesis, and the project's own proof still compares the routed
+netlist with that one. On the release 2.0 database,
+``signoff run signoff/wisun_bb_eco_b.toml --only equiv`` with the new netlist
+passed in 58 s, and the pending row for ``equiv`` was removed.
+
+One ``make signoff SIGNOFF_RECORD=--record SIGNOFF_LEVELS=wisun_bb_eco_b
+THREADS=6 CPUS=0-5`` then ran in a clean clone of 6b3ae89, with revision B's
+sign-off on cores 0 to 13 and 8 jobs (``SIGNOFF_CPUS_wisun_bb_eco_b=0-13
+SIGNOFF_JOBS_wisun_bb_eco_b=8 SIGNOFF_START_wisun_bb_eco_b=now``). The
+clone's build folder was a copy of the release 2.0 run's. Make streamed the
+base's GDS again and made both revisions again from their synthesis on, as
+the copy had not kept the files' dates in build order. The routed DEFs came
+out byte for byte as before (base 0a35cb94, revision A f56dfd4b, revision B
+4677e70a), and the three GDS files differ from the release 2.0 run's only in
+their date records (compared by a scratch script that blanks the library's
+and each structure's dates). Every own
+check of the base and of both revisions passed. The sign-off run started at
+07:46 and ended at 09:54 (2 h 8 min), with a peak of 23.1 GB resident::
+
+    SIGNOFF OPEN wisun_bb_eco_b (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+``equiv`` passed (6 of 6 items, with ``scan_en`` held at 0 and the scan
+outputs not compared), and so did every other check but ``mutants``:
+``frozen`` with ``base_layers``, ``goals`` with 0 cells added, removed, moved
+and resized, DRC with 0 violations, LVS, gate-level simulation and coverage
+(98.7% of lines, 98.0% of branches). The figures equal those of the release
+2.0 run: setup +0.504 ns at the slow corner, hold +0.080 ns at the fast
+corner, shift +16.283 ns and +0.080 ns, port skew 0.061 ns, clock slew 89 ps,
+44.1 mW, IR drop 0.087%, 207 nets routed again by the command's count. The recorded synthesized cell
+count is now the full-cell-set synthesis's 61,504 (65,362 for the spare-mix
+synthesis before). The bench's runs took 39.8 s together.
+
+The mutant check left the same survivors as in the release 2.0 run, 24 of 30
+over all modules and 16 of 20 in control logic (3, 8, 11, 14, 18 and 26, and
+100, 106, 108 and 109), with each survivor's proofs again stopped at 20 s and
+23 s of CPU (51 and 12 ``prlimit --cpu=20`` and ``--cpu=23`` command lines in
+the proof folder, at patience 3).
+
+Survivor 8, again
+-----------------
+
+The sign-off command's mutant 8 inverts only the load enable of slice 2's
+oscillator carry (its mutated netlist has the enable of the carry register
+alone as ``step[2]`` exclusive-or the mutant's select bit), not that of the
+low phase bits. The carry is then taken a cycle early, from the same low
+phase bits, and differs from the RTL's only where the tuning word changes
+between the second and the third cycle of a sample. The probe
+``make probe-survivor-8`` (``tests/cases/mutant_8_probe.patch``) runs rxlong
+on a copy of the RTL with that mutation on slice 2 and the unchanged phase
+computed beside it. In its run, 14 such word changes came in three retunes,
+the phase moved from the RTL's once, by one table step (0x010000, 1/256
+turn), at an unchanged frequency, and the bench passed. A scratch run of the
+same copy with a 32-byte frame on 2/10 also passed. A constant phase leaves
+the FSK discriminator's output as it is; only the energy's rounding could
+show it, and the bench compares energies within 4% because the
+specification gives no bit-exact datapath. The account in the release 1.1
+record, a 78 kHz detour on 2/10, was of a mutation of the low phase bits as
+well, which a scratch copy shows and the bench catches; it is not this
+mutant. The longer frame was not committed, since it catches nothing that
+the bench did not catch before.

@@ -120,6 +120,15 @@ clocks and estimated wires, so they are estimates.
      - 0
      - 0 (deck), 0 (router)
      - 48.8% utilization, 1,680 spares, ECO A 57 cells added, ECO B none
+   * - release 2.0, revision B with its own sign-off synthesis (release_2_0.rst)
+     - 6b3ae89, clean clone
+     - GDS again (DEFs as before), full sign-off of revision B (SIGNOFF OPEN, mutants)
+     - +0.504 sign-off
+     - 0
+     - +0.080 (fast corner)
+     - 0
+     - 0 (deck), 0 (router)
+     - 48.8% utilization, ECO B none added, moved or resized
    * - ECO A on the spared base (eco_b_metal.rst)
      - 438437c and uncommitted changes, working tree
      - GDS

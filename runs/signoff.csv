@@ -44,6 +44,6 @@ wisun_bb_eco_b,max_delays_ns,48.333
 wisun_bb_eco_b,period_ns,8.333
 wisun_bb_eco_b,power_mw,44.0642
 wisun_bb_eco_b,setup_slack_ns,0.50396
-wisun_bb_eco_b,synth_cells,65362
+wisun_bb_eco_b,synth_cells,61504
 wisun_bb_eco_b,timed_endpoints,46997
 wisun_bb_eco_b,wire_length_um,4.36246e+06

@@ -128,6 +128,13 @@ the memory contents play no part in the argument.
 Survivor 8
 ----------
 
+Correction, from the release 2.0 record (section "Survivor 8, again"): the
+sign-off command's mutant 8 inverts the load enable of the oscillator's
+carry alone, not that of the low phase bits. The account below, and the
+scratch copy that failed, are of the wider mutation; mutant 8 itself moves
+the phase by one table step at a rare retune and leaves the frequency as it
+is.
+
 Mutant 8 updates the low 16 phase bits of slice 2's NCO in the three cycles
 of a sample where they should hold, instead of in the one where they should
 move. The average frequency stays, but the phase takes a bounded detour. On

@@ -19,30 +19,39 @@ makes revision B in a second stepping as a change of metal and via layers
 alone on revision A (`doc/plan.rst`, section Spare cells). One `make signoff
 SIGNOFF_RECORD=--record` in a clean clone of commit db5c2de ran every own
 check and the sign-off command on all three levels side by side
-(`runs/release_2_0.rst`). No level ended SIGNOFF PASS, so nothing of this
-release is signed off.
+(`runs/release_2_0.rst`). Revision B's equivalence check failed there, and
+its sign-off ran again at commit 6b3ae89 with a sign-off synthesis of its own
+(same record, section "Revision B with its own sign-off synthesis"). No level
+ended SIGNOFF PASS, so nothing of this release is signed off.
 
-| level | verdict in the release 2.0 run | open |
+| level | verdict | open |
 |---|---|---|
-| base, with spare cells | SIGNOFF OPEN, 28 checks passed | mutants 23 of 30 (26 needed), control 16 of 20 |
-| revision A (base and ECO A, all layers) | SIGNOFF OPEN, 29 checks passed | mutants 23 of 30, control 16 of 20 |
-| revision B (revision A and ECO B, metal and via layers only) | SIGNOFF FAIL, 28 checks passed | equiv failed: 20 of 9,750 registers left undecided by the proof (see Open); mutants 24 of 30, control 16 of 20 |
+| base, with spare cells | SIGNOFF OPEN, 28 checks passed (release 2.0 run, db5c2de) | mutants 23 of 30 (26 needed), control 16 of 20 |
+| revision A (base and ECO A, all layers) | SIGNOFF OPEN, 29 checks passed (release 2.0 run, db5c2de) | mutants 23 of 30, control 16 of 20 |
+| revision B (revision A and ECO B, metal and via layers only) | SIGNOFF OPEN, 29 checks passed (revision B's run, 6b3ae89) | mutants 24 of 30, control 16 of 20 |
 
-Revision B's run ended SIGNOFF FAIL because its equivalence check left 20
-registers' next states undecided, the quotient bits of the hop engine's two
-reducers. Revision B's sign-off synthesis is the spare-mix synthesis of the
-whole changed RTL, whose dividers differ in structure from revision A's,
-which the routed revision B keeps. The project's own two proofs of revision B
-(`make eco_b-equiv`) passed in the same run, and every other check of
-revision B passed: no cell added, moved or resized, `base_layers` frozen, DRC
-and LVS clean, setup +0.504 ns and hold +0.080 ns.
+In the release 2.0 run, revision B ended SIGNOFF FAIL because its
+equivalence check left 20 registers' next states undecided, the quotient bits
+of the hop engine's two reducers: its sign-off synthesis was the spare-mix
+synthesis of the whole changed RTL, whose dividers differ in structure from
+revision A's, which the routed revision B keeps. Since commit 6b3ae89 the
+sign-off reads a synthesis of revision B's RTL with the base's full cell set
+(`make eco_b-signoff-synth`), as revision A's is made. Revision B's sign-off
+then ran again in a clean clone of 6b3ae89 on the same layout (its DEF
+4677e70a came out byte for byte again), and ended SIGNOFF OPEN: `equiv`
+passed, and so did every other check but the mutant score, with no cell
+added, moved or resized, `base_layers` frozen, DRC and LVS clean, setup
++0.504 ns and hold +0.080 ns.
 
 The sign-off command still stops each survivor's proofs after 20 s of CPU
 (its command lines in this run show `prlimit --cpu=20`, as at patience 3 and
 20 before), although its overview says that patience multiplies every
 time-out, so the mutant rows in `signoff/pending` still start with 'tool:'.
-The RTL and the bench are those of release 1.1, and the base and revision A
-left the same survivors.
+The RTL and the bench are those of release 1.1, and each level left the same
+survivors as there. Survivor 8 is now explained by a probe
+(`make probe-survivor-8`): it shifts slice 2's oscillator phase by one table
+step at a rare retune, at an unchanged frequency, which the receiver does not
+see; the earlier account of a 78 kHz detour described another mutation.
 
 Release 1.1 is commit e19d2ef and release 1.0 commit 438437c. Release 1.1's
 base has no spare cells and its revision B is an all-layer change. Built from
@@ -65,9 +74,11 @@ e511fe66 in release 1.1).
 
 ## Targets and results
 
-Every figure below comes from the release 2.0 run in a clean clone of
-commit db5c2de (`runs/release_2_0.rst`), unless a row names another run. Revision A's
-figures are in the same record.
+Every figure of the base below comes from the release 2.0 run in a clean
+clone of commit db5c2de, and every figure of revision B from its sign-off
+run in a clean clone of commit 6b3ae89 (both in `runs/release_2_0.rst`),
+unless a row names another run. Revision B's figures in the release 2.0 run
+were the same. Revision A's figures are in the same record.
 
 | target | specification | base | revision B (ECO A and B) |
 |---|---|---|---|
@@ -88,7 +99,7 @@ figures are in the same record.
 | DRC, LVS | clean, no waiver | 0 violations, LVS pass | 0 violations, LVS pass |
 | gate-level simulation | every run, both netlists | pass | pass |
 | scan | every chain shifts | 1,381/1,382 and 147 | 1,382/1,383 and 147 (own check) |
-| equivalence of the ECO netlist | proved against the changed RTL | | equivalent (two proofs each, A and B, own check) |
+| equivalence of the ECO netlist | proved against the changed RTL | | equivalent (two proofs each, A and B, own check); sign-off `equiv` passed |
 | mutants | 26 of 30, 14 of 20 | 23 of 30 (**open**), 16 of 20 | 24 of 30 (**open**), 16 of 20 |
 | coverage | 90% of lines and branches | 98.3% lines, 97.7% branches | 98.7% lines, 98.0% branches |
 
@@ -107,9 +118,8 @@ move budgets, and ECO B by a script on revision A that wires spare cells and
 changes only metal and via layers (no cell added, moved or resized, and only
 Metal1 to Metal5 and Via1 to Via4 differ from revision A's GDS). Each
 revision's netlist is proved equal to its patched RTL by the project's own
-proofs, and every check of the sign-off command passes on the base and
-revision A but the mutant score, and on revision B but the mutant score and
-the equivalence check.
+proofs, and every check of the sign-off command passes on each level but the
+mutant score.
 
 Open:
 
@@ -117,14 +127,14 @@ Open:
   in the release 2.0 run, and 24 of 30 for revision B, against 26. The survivors change no
   output by reasoning that the sign-off command's proofs do not settle within
   their fixed limit (see `signoff/pending` and the run records);
-- revision B's sign-off equivalence check (`signoff/pending`): a synthesis
-  netlist for revision B that keeps revision A's structure outside the
-  changed modules is still to be made;
-- survivor 8 needs a received frame that spans a whole 78 kHz stretch of the
-  NCO's detour, which the bench does not yet send;
+- survivor 8 changes slice 2's oscillator phase by one table step at a rare
+  retune and nothing else that the probe saw; only the energy's rounding
+  could show it, which the bench compares within 4%, since the specification
+  gives no bit-exact datapath;
 - the bench's runs take 56 s (base and revision A, under the load of three
-  sign-off runs) against the 40 s that the sign-off command suggests, because
-  the long receive run carries a 2,047-byte frame at 300 kb/s;
+  sign-off runs; 39.8 s in revision B's run of 6b3ae89) against the 40 s
+  that the sign-off command suggests, because the long receive run carries a
+  2,047-byte frame at 300 kb/s;
 - the metal-only script has no antenna step of its own (the sign-off antenna
   check judges revision B), and its repair rounds, which take a spare buffer
   or delay cell for a miss on a changed net, have found no miss in any run,
@@ -179,7 +189,12 @@ views). `make signoff` runs the sign-off command on the base and revision A
 side by side and on revision B once the first of them has ended; the release
 2.0 run set all three to start at once on five cores each, on the command
 line (`SIGNOFF_LEVELS` chooses the levels, and each level's memory is
-sampled into `build/signoff-LEVEL.memory`). `make views` writes the GDS, netlist, LEF,
+sampled into `build/signoff-LEVEL.memory`). Revision B's sign-off reads
+`build/eco_b/signoff_synth/synth.v` (`make eco_b-signoff-synth`), a
+synthesis of its RTL with the base's full cell set. `make probe-survivor-8`
+is a probe, not a check: it runs rxlong on a copy of the RTL with the sign-off
+draw's mutant 8 and prints where its oscillator phase leaves the RTL's.
+`make views` writes the GDS, netlist, LEF,
 SPEF, the constraints of both modes and a timing model for each corner to
 `build/wisun_bb/views`. `make place`, `make route`
 and `make gds` stop at those stages. Results go to `build/`, which may be a
