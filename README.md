@@ -13,8 +13,10 @@ own clock. The block is flat, with twelve SRAM macros.
 
 ## Status
 
-**Release 2.0** is declared at the commit that adds this text, with the
-misses below standing open. It builds the base with 1,680 spare cells and
+**Release 2.0** was declared at commit 2ea64f9, with the misses below
+standing open. Its revision B's sign-off synthesis was fixed after that
+(commit 6b3ae89), on the same layouts, so build release 2.0 from commit
+e96f757, which records that fix's run, or later. It builds the base with 1,680 spare cells and
 makes revision B in a second stepping as a change of metal and via layers
 alone on revision A (`doc/plan.rst`, section Spare cells). One `make signoff
 SIGNOFF_RECORD=--record` in a clean clone of commit db5c2de ran every own
