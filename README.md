@@ -142,7 +142,9 @@ Open:
   or delay cell for a miss on a changed net, have found no miss in any run,
   so that branch has not run;
 - the proof that must fail in `eco_*-equiv-bad` ends INCONCLUSIVE rather than
-  with a counterexample, for both revisions;
+  with a counterexample, for both revisions; a scratch run of revision B's
+  with both resets named (held for 4 ticks) ended INCONCLUSIVE as well, its
+  search budget spent after 11 minutes;
 - nothing is signed off: only SIGNOFF PASS would sign a level off.
 
 The cell count is twice the plan's estimate (see `doc/plan.rst`, Size).
