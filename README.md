@@ -49,8 +49,9 @@ The sign-off command still stops each survivor's proofs after 20 s of CPU
 (its command lines in this run show `prlimit --cpu=20`, as at patience 3 and
 20 before), although its overview says that patience multiplies every
 time-out, so the mutant rows in `signoff/pending` still start with 'tool:'.
-The RTL and the bench are those of release 1.1, and each level left the same
-survivors as there. Survivor 8 is now explained by a probe
+The RTL and the bench are those of release 1.1, and the base and revision A
+left the same survivors as there, and revision B those of its run at
+438437c. Survivor 8 is now explained by a probe
 (`make probe-survivor-8`): it shifts slice 2's oscillator phase by one table
 step at a rare retune, at an unchanged frequency, which the receiver does not
 see; the earlier account of a 78 kHz detour described another mutation.
