@@ -13,6 +13,7 @@ SDC_FILES := $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc))
 BASE_SPARES ?= 1
 
 include tools/tools.mk
+include tools/proofs.mk
 
 .SECONDEXPANSION:
 include tests/unit/units.mk

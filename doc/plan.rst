@@ -1493,13 +1493,27 @@ steps and stops at the first that fails:
    miss is mended only by a script that takes a free spare buf_2 or delay
    cell in reach, wires it into the net, routes the net again and times
    again. The router's own repair is not used, because it adds or resizes
-   cells. The script runs up to three such rounds.
-9. Check antennas. A violation is mended by routing the net's last run into
-   the gate on a higher layer, or by wiring a free spare diode beside the
-   gate to the net, and the check runs again. A violation left stops the
-   script, which never inserts a diode. This step is not in the script yet,
-   so the sign-off antenna check on revision B is the only antenna check of
-   the metal-only change.
+   cells. The script runs up to three such rounds. Every endpoint below the
+   bound is searched, not only the worst hundred paths, so that a miss on a
+   changed net is not hidden behind worse paths elsewhere when a bound is
+   tightened.
+9. Check antennas on every net that the change routed again, from the
+   router's verbose report of each net: the worst partial or cumulative ratio
+   of each pin against the rule's. A net above the rule takes the nearest
+   free spare diode within 100 um of its worst gate: the diode's input is cut
+   from its tie net and joined to the net, both nets are routed again, and
+   the check runs again, up to two rounds. A violation left stops the script,
+   which never inserts a diode. Where the diodes were tied, the misses of
+   step 8 are looked for again, and any that the diodes' load opened stops
+   the script. At the rule's own bound the nets read as violating must be
+   those that the router's check counts, or the script stops as unable to
+   read the report. ``make eco_b-metal-cases`` runs the script once with a
+   bound of 0.65 of the rule (``tests/cases/eco_b_metal_antenna.tcl``) and
+   once with 0.4 ns more hold uncertainty at one register that the change
+   reaches (``tests/cases/eco_b_metal_hold.tcl``), so that both this step
+   and a repair round of step 8 act; each result must keep every cell, pass
+   the mask-change comparison and the spare census, and pass sign-off's
+   ``frozen`` check on a copy of revision B's configuration.
 10. Compare every instance with revision A's by name, master, location and
     orientation, filler cells included, before sign-off's frozen check does
     the same, and write the taken spares to

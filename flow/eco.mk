@@ -42,7 +42,7 @@ $(error ECO_B_METAL=1 needs a base with spares, BASE_SPARES=1)
 endif
 ECO_SCRIPT_eco_b := flow/eco_b_metal.tcl
 ECO_SIGNOFF_eco_b := signoff/$(DESIGN)_eco_b.toml
-ECO_CHECKS_eco_b := check-mask-change eco_b-metal-bad
+ECO_CHECKS_eco_b := check-mask-change eco_b-metal-bad eco_b-metal-cases
 ECO_EXCEPT_eco_b := --metal
 $(BUILD)/eco_b/synth.v $(BUILD)/eco_b/points_old/synth.v $(BUILD)/eco_b/points_new/synth.v: export SYNTH_CELLS = $(SPARE_CELLS)
 # Sign-off's equivalence check proves the routed netlist against files.synth. The spare mix's synthesis
@@ -70,7 +70,7 @@ ECO_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) $(wildcar
   doc/interface.rst
 ECO_LIBS := $(CELL_LIB) $(SRAM_LIBS)
 
-ECO_TARGETS := src synth diff-bad equiv equiv-bad gds frozen-list check-final check-gds-layers check-eco-room scan-shift reset-x own-checks views
+ECO_TARGETS := src synth diff-bad equiv equiv-bad equiv-cell-bad gds frozen-list check-final check-gds-layers check-eco-room scan-shift reset-x own-checks views
 .PHONY: $(ECO_REVISIONS) $(foreach t,$(ECO_TARGETS),$(addsuffix -$(t),$(ECO_REVISIONS)))
 
 # $(1) revision
@@ -182,17 +182,44 @@ $(1)-equiv: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/synth.v
 # See the second proof fail on the start database's netlist, which lacks the change
 $(1)-equiv-bad: $(ECO_START_$(1))/final.v $(BUILD)/$(1)/synth.v
 	@rm -rf $$(realpath $(BUILD)/$(1))/equiv/bad && mkdir -p $$(realpath $(BUILD)/$(1))/equiv/bad/in
-	@echo "equivalence of the unchanged netlist with the synthesis of $(1), which must fail"
+	@echo "equivalence of the unchanged netlist with the synthesis of $(1), which must not pass; it ends INCONCLUSIVE, not in a counterexample,"
+	@echo "since the two differ only after a long sequence (see $(1)-equiv-cell-bad for a case that is refuted)"
 	@python3 scripts/remove_ports.py $(BUILD)/$(1)/synth.v $$(realpath $(BUILD)/$(1))/equiv/bad/in/ref.v scan_out
 	@cp $(BUILD)/$(1)/ref.v.boxes $$(realpath $(BUILD)/$(1))/equiv/bad/in/
 	@python3 scripts/remove_ports.py $(ECO_START_$(1))/final.v $$(realpath $(BUILD)/$(1))/equiv/bad/in/scan.v scan_out
 	@if $(MAKE) --no-print-directory $(1)-equiv-bad-run > $(BUILD)/$(1)/equiv/bad.log 2>&1; then \
 	  echo "equivalence passed a netlist without the change"; exit 1; fi
-	@grep -h 'Verdict' $$(realpath $(BUILD)/$(1))/equiv/bad/equiv.log | cut -c1-160
-	@! grep -q 'Verdict: EQUIVALENT' $$(realpath $(BUILD)/$(1))/equiv/bad/equiv.log
+	@$$(call equiv_not_passed,$$(realpath $(BUILD)/$(1))/equiv/bad)
 
 $(1)-equiv-bad-run:
 	$$(call equiv_run,$$(realpath $(BUILD)/$(1))/equiv/bad)
+
+# See a register-by-register proof refute, in frame 1 or 2 and at a register that the cell drives, a copy of
+# the routed netlist in which scripts/equiv_bad_cell.py gave one cell of the change the complementary
+# function; the same proof must pass the routed netlist against itself. The proof pairs every register by
+# name, so its golden is the routed netlist, which holds the same spare flops.
+$(1)-equiv-cell-bad: $(BUILD)/$(1)/final.v $(ECO_START_$(1))/final.v scripts/equiv_bad_cell.py scripts/remove_ports.py
+	@rm -rf $$(realpath $(BUILD)/$(1))/equiv/cell_bad $$(realpath $(BUILD)/$(1))/equiv/cell_good
+	@mkdir -p $$(realpath $(BUILD)/$(1))/equiv/cell_bad/in $$(realpath $(BUILD)/$(1))/equiv/cell_good/in
+	python3 scripts/equiv_bad_cell.py --start $(ECO_START_$(1))/final.v --revision $(BUILD)/$(1)/final.v \
+	  $(foreach l,$(ECO_LIBS),--liberty $(l)) --out $(BUILD)/$(1)/equiv/cell_bad.v \
+	  --registers-out $(BUILD)/$(1)/equiv/cell_bad.registers | tee $(BUILD)/$(1)/equiv/cell_bad.txt
+	@for case in good bad; do \
+	  python3 scripts/remove_ports.py $(BUILD)/$(1)/final.v $$(realpath $(BUILD)/$(1))/equiv/cell_$$$$case/in/ref.v scan_out > /dev/null || exit 1; \
+	  cp $(BUILD)/$(1)/ref.v.boxes $$(realpath $(BUILD)/$(1))/equiv/cell_$$$$case/in/; \
+	done
+	@python3 scripts/remove_ports.py $(BUILD)/$(1)/final.v $$(realpath $(BUILD)/$(1))/equiv/cell_good/in/scan.v scan_out > /dev/null
+	@python3 scripts/remove_ports.py $(BUILD)/$(1)/equiv/cell_bad.v $$(realpath $(BUILD)/$(1))/equiv/cell_bad/in/scan.v scan_out > /dev/null
+	@echo "register-by-register proof of the routed netlist of $(1) against itself, which must pass"
+	@($$(call equiv_paired_run,$$(realpath $(BUILD)/$(1))/equiv/cell_good)) > $(BUILD)/$(1)/equiv/cell_good.log 2>&1 \
+	  || { tail -3 $(BUILD)/$(1)/equiv/cell_good.log; echo "the paired proof failed the routed netlist itself"; exit 1; }
+	@echo "register-by-register proof of the bad copy against the routed netlist, which must end in a counterexample"
+	@if ($$(call equiv_paired_run,$$(realpath $(BUILD)/$(1))/equiv/cell_bad)) > $(BUILD)/$(1)/equiv/cell_bad.log 2>&1; then \
+	  echo "the paired proof passed the bad copy"; exit 1; fi
+	$$(call equiv_refuted,$$(realpath $(BUILD)/$(1))/equiv/cell_bad,$(BUILD)/$(1)/equiv/cell_bad.registers)
+	@echo "the same reading of the report on the passed proof, which must fail"
+	@if ($$(call equiv_refuted,$$(realpath $(BUILD)/$(1))/equiv/cell_good,$(BUILD)/$(1)/equiv/cell_bad.registers)); then \
+	  echo "a passed proof read as refuted"; exit 1; fi
 
 # Own checks of the revision: floorplan and scan targets, TopMetal2, the ECO allowances, scan shift with the
 # new chain lengths, and the four-state reset check of the patched RTL
@@ -236,7 +263,8 @@ $(1)-reset-x: $(BUILD)/$(1)/design.json $(BENCH_SRAMS) tests/reset/reset_x_tb.sv
 $(1)-frozen-list: $(BUILD)/$(1)/final.odb scripts/eco_except.py
 	python3 scripts/eco_except.py --check $(ECO_SIGNOFF_$(1)) $(BUILD)/$(1)$(if $(ECO_EXCEPT_$(1)), $(ECO_EXCEPT_$(1)))
 
-$(1)-own-checks: $(1)-diff-bad $(1)-frozen-list $(1)-check-final $(1)-check-gds-layers $(1)-check-eco-room $(1)-scan-shift $(1)-reset-x $(1)-equiv $(1)-equiv-bad $(ECO_CHECKS_$(1))
+$(1)-own-checks: $(1)-diff-bad $(1)-frozen-list $(1)-check-final $(1)-check-gds-layers $(1)-check-eco-room $(1)-scan-shift $(1)-reset-x $(1)-equiv $(1)-equiv-bad \
+  $(1)-equiv-cell-bad $(ECO_CHECKS_$(1))
 
 # Hand-off views of the revision, each corner in a session of its own
 $(BUILD)/$(1)/views/$(DESIGN)_%.lib: private B := $(BUILD)/$(1)
@@ -280,6 +308,46 @@ eco_b-metal-bad: $(BUILD)/eco_b/change.tcl $(BUILD)/eco_b/eco_start.odb flow/eco
 	done
 	@grep -q '^eco: FAIL .*nearest free' $(B)/reach.log
 	@grep -q '^eco: FAIL .* changed, removed or moved' $(B)/moved.log
+
+# Run the metal-only change once on each case of tests/cases that needs one of its later steps: the antenna
+# step (eco_b_metal_antenna.tcl) and a repair round (eco_b_metal_hold.tcl). Each run must pass, show its step
+# at work, and stay metal-only: every cell kept (the script's own comparison), only metal and via layers
+# changed against revision A's GDS, the spare census, and sign-off's frozen check on a copy of revision B's
+# configuration that reads the case's DEF and GDS.
+ECO_B_METAL_CASES := antenna hold
+ECO_B_METAL_ACTED_antenna := ^eco: [1-9][0-9]* spare diodes tied to rerouted nets
+ECO_B_METAL_ACTED_hold := ^eco: spare_.*_dlygate4sd3_.* takes 1 loads
+ECO_B_METAL_CLEAN_antenna := ^eco: antenna round [2-9], 0 of [0-9]* rerouted nets above
+ECO_B_METAL_CLEAN_hold := ^eco: round [2-9], 0 misses on changed nets
+
+.PHONY: eco_b-metal-cases
+eco_b-metal-cases: $(addprefix eco_b-metal-case-,$(ECO_B_METAL_CASES))
+
+eco_b-metal-case-%: private B = $(BUILD)/eco_b/metal_$*
+eco_b-metal-case-%: $(BUILD)/eco_b/change.tcl $(BUILD)/eco_b/eco_start.odb flow/eco_b_metal.tcl tests/cases/eco_b_metal_%.tcl \
+  $(BUILD)/eco_a/final.gds $(BUILD)/eco_a/final.def $(ECO_SIGNOFF_SYNTH_eco_b) scripts/merge_gds.py scripts/compare_gds_layers.py \
+  scripts/spare_census.py $(ECO_SIGNOFF_eco_b)
+	@rm -rf $(B) && mkdir -p $(B) && ln -sf $(abspath $(BUILD)/eco_b/eco_start.odb) $(B)/eco_start.odb
+	@echo "metal-only ECO B with tests/cases/eco_b_metal_$*.tcl, which must pass with its step at work"
+	(ECO_CHANGE=$(BUILD)/eco_b/change.tcl ECO_OVERRIDE=tests/cases/eco_b_metal_$*.tcl \
+	  $(call pnr_run,flow/eco_b_metal.tcl,$(B)/eco.log)) > /dev/null
+	@grep -E '^eco: (round|antenna round|.* tied to|.*dlygate4sd3.* takes|.* spare diodes tied|no miss|all .* cells kept)' $(B)/eco.log \
+	  | cut -c1-160
+	@grep -q '$(ECO_B_METAL_ACTED_$*)' $(B)/eco.log || { echo "the case did not make its step act"; exit 1; }
+	@grep -q '$(ECO_B_METAL_CLEAN_$*)' $(B)/eco.log || { echo "the step did not end clean in a later round"; exit 1; }
+	@grep -q '^eco: all .* cells kept, fill included: 0 added, 0 removed, 0 moved, 0 resized' $(B)/eco.log
+	$(PINNED) $(PYTHON_EXE) scripts/merge_gds.py --def $(B)/final.def --top $(DESIGN) \
+	  --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+	  $(foreach f,$(LEF_FILES),--lef $(f)) $(foreach f,$(GDS_FILES),--gds $(f)) \
+	  -o $(B)/final.gds > $(B)/gds.log 2>&1 || { tail -20 $(B)/gds.log; exit 1; }
+	$(call mask_compare,$(BUILD)/eco_a/final.gds,$(B)/final.gds,$(B)/mask_changes.txt)
+	python3 scripts/spare_census.py --stage eco_a $(BUILD)/eco_a/final.def --stage eco_b $(B)/final.def \
+	  --taken $(B)/eco_spares_taken.txt --out $(B)/spare_census.txt > $(B)/spare_census.log
+	@grep -E '^census: (eco_b|FAIL|PASS)' $(B)/spare_census.log | cut -c1-160
+	sed -e 's|build/eco_b/final.def|$(B)/final.def|; s|build/eco_b/final.gds|$(B)/final.gds|' $(ECO_SIGNOFF_eco_b) > $(B)/signoff.toml
+	@grep -q '^def = "$(B)/final.def"' $(B)/signoff.toml && grep -q '^gds = "$(B)/final.gds"' $(B)/signoff.toml
+	$(PINNED) signoff run $(B)/signoff.toml --only frozen --out $(B)/signoff-frozen -j $(THREADS) > $(B)/signoff-frozen.log 2>&1; \
+	  status=$$?; grep '^SIGNOFF' $(B)/signoff-frozen.log; test $$status -eq 0 && grep -q '^SIGNOFF .* 1 passed' $(B)/signoff-frozen.log
 endif
 
 # Write the revisions' frozen exceptions from their ECOs' lists
@@ -316,3 +384,23 @@ check-mask-change-bad: $(BUILD)/eco_a/final.gds scripts/compare_gds_layers.py sc
 	  test $$? -eq 1
 	grep '^FAIL     Activ.drawing (1/0)' $(BUILD)/eco_a/mask_base.log
 	@rm -f $(BUILD)/eco_a/mask_metal.gds $(BUILD)/eco_a/mask_base.gds
+
+# Compare the three levels' final DEFs and GDS files with release 2.0's record: the DEFs byte for byte, the
+# GDS files with their date records blanked
+RELEASE_DIGESTS := runs/release_2_0_digests.txt
+.PHONY: check-release-digests check-release-digests-bad
+check-release-digests: $(B)/final.def $(B)/final.gds $(foreach r,$(ECO_REVISIONS),$(BUILD)/$(r)/final.def $(BUILD)/$(r)/final.gds) \
+  scripts/gds_digest.py $(RELEASE_DIGESTS)
+	python3 scripts/gds_digest.py --record $(RELEASE_DIGESTS)
+
+# See the comparison fail on a record with one DEF digest changed, and the digest differ on a copy of the
+# base's GDS with one Metal2 rectangle more
+check-release-digests-bad: $(B)/final.gds scripts/gds_digest.py scripts/plant_shape.py $(RELEASE_DIGESTS)
+	sed -e '0,/^def \([0-9a-f]\)/s//def x/' $(RELEASE_DIGESTS) | sed -e 's/^def x/def f/' > $(B)/digests_bad.txt
+	@! cmp -s $(RELEASE_DIGESTS) $(B)/digests_bad.txt
+	python3 scripts/gds_digest.py --record $(B)/digests_bad.txt > $(B)/digests_bad.log; test $$? -eq 1
+	grep '^FAIL def' $(B)/digests_bad.log
+	$(PINNED) $(PYTHON_EXE) scripts/plant_shape.py --gds $(B)/final.gds --top $(DESIGN) --layer 10/0 --box 100 100 110 160 \
+	  -o $(B)/digest_planted.gds
+	python3 scripts/gds_digest.py --same $(B)/final.gds $(B)/digest_planted.gds; test $$? -eq 1
+	@rm -f $(B)/digest_planted.gds

@@ -52,6 +52,18 @@ set decomposition {
 }
 set decomposition_depth 2
 
+# Bounds of the repair and antenna steps, which a case in tests/cases may tighten: a changed endpoint
+# with less hold slack than eco_spare_hold_margin (ns) takes a spare delay cell, and a rerouted net whose
+# worst antenna ratio lies above (1 - eco_antenna_margin) of the rule's takes a spare diode. A free diode
+# counts within eco_antenna_reach (um) of the gate.
+set eco_spare_hold_margin 0.0
+set eco_antenna_margin    0.0
+set eco_antenna_reach     100
+set eco_antenna_rounds    2
+# Endpoints searched for misses: more than the design has, so that misses on changed nets are not hidden
+# behind worse paths elsewhere when a bound is tightened
+set eco_path_count        100000
+
 # Read the change, with each cell's function and depth of decomposition
 source $::env(ECO_CHANGE)
 if {[info exists ::env(ECO_OVERRIDE)]} {
@@ -667,6 +679,7 @@ proc net_span {net} {
 # A spare is on the way where the detour through it is at most a quarter of the direct distance, or 50 um,
 # and of those the one nearest the start is taken, so that the spare carries the long wire.
 set repair_count 0
+set spare_roles [dict create]
 proc spare_between {net loads function {from ""}} {
   set xs [lmap term $loads {lindex [inst_center [$term getInst]] 0}]
   set ys [lmap term $loads {lindex [inst_center [$term getInst]] 1}]
@@ -709,6 +722,7 @@ proc spare_between {net loads function {from ""}} {
   }
   [$best findITerm X] connect $output
   $best setDoNotTouch 1
+  dict set ::spare_roles [$best getName] "([expr {$function eq "buf" ? "buffer" : "delay cell"}] of [$net getName])"
   puts [format "eco: %s takes %d loads of %s, %.0f um from the start and %.0f um from the loads" [$best getName] \
     [llength $loads] [$net getName] [expr {$best_distance / double($::dbu)}] \
     [expr {[distance [inst_center $best] $centre] / double($::dbu)}]]
@@ -820,38 +834,50 @@ proc path_nets {path} {
 # Repair the misses that the change caused with free spares alone, in a few rounds: a spare buf_2 where a
 # changed net breaks a limit or slows a path below the setup margin, and a spare delay cell in front of an
 # endpoint that misses hold. Misses that the change did not touch are left, as the start has them.
-set repair_rounds 3
-for {set round 1} {$round <= $repair_rounds} {incr round} {
+# The misses on changed nets: a changed net over a slew, capacitance or fanout limit, a path through changed
+# nets below the setup margin, and an endpoint behind changed nets below the hold margin
+proc changed_misses {before} {
   set changed [dict create]
   dict for {name terms} [net_signatures] {
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $terms} {
+    if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
       dict set changed $name 1
     }
   }
   set fixes [dict create]
-
-  # Find the changed nets over a slew, capacitance or fanout limit
   foreach pin [lsort -unique [limit_violators {-max_slew -max_capacitance -max_fanout}]] {
     set term [sta::sta_to_db_pin [get_pins $pin]]
     if {$term ne "NULL" && [$term getNet] ne "NULL" && [dict exists $changed [[$term getNet] getName]]} {
       dict set fixes "limit [$term getNet]" 0
     }
   }
-
-  # Find the paths through changed nets below the setup margin, and those that miss hold
-  foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 100 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -slack_max $::eco_setup_margin -group_path_count $::eco_path_count -endpoint_path_count 1] {
     set nets [lmap net [path_nets $path] {expr {[dict exists $changed [$net getName]] ? $net : [continue]}}]
     if {[llength $nets] > 0} {
       set longest [lindex [lsort -decreasing -command {apply {{a b} {expr {[net_span $a] - [net_span $b]}}}} $nets] 0]
       dict set fixes "setup $longest" [get_property $path slack]
     }
   }
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max $::eco_spare_hold_margin -group_path_count $::eco_path_count -endpoint_path_count 1] {
     set term [sta::sta_to_db_pin [get_property $path endpoint]]
     set nets [lmap net [path_nets $path] {expr {[dict exists $changed [$net getName]] ? $net : [continue]}}]
     if {$term ne "NULL" && [llength $nets] > 0} {
       dict set fixes "hold $term" [get_property $path slack]
     }
+  }
+  return $fixes
+}
+
+set repair_rounds 3
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+  set fixes [changed_misses $nets_before]
+  dict for {fix slack} $fixes {
+    lassign $fix kind object
+    if {$kind eq "hold"} {
+      set label "[[$object getInst] getName]/[[$object getMTerm] getName]"
+    } else {
+      set label [$object getName]
+    }
+    puts [format "eco: round %d, %s miss at %s, slack %.3f ns" $round $kind $label $slack]
   }
   puts "eco: round $round, [dict size $fixes] misses on changed nets"
   if {[dict size $fixes] == 0} {
@@ -902,6 +928,145 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   report_corners eco_repair_$round
 }
 
+# Check antennas on every net that the change routed again. Where a net violates, tie the nearest free spare
+# diode within reach of its worst gate to it, by wires and vias alone, route the net and the diode's old tie
+# net again, and check again. A violation left stops the script, which never inserts a diode.
+# The worst ratio of each pin is read from the verbose report, and at a margin of 0 the nets read as
+# violating must be the ones that the check itself counts, or the script stops as unable to read it.
+proc antenna_worst {net report} {
+  set count [check_antennas -net [$net getName] -verbose -report_file $report]
+  set handle [open $report]
+  set lines [split [read $handle] \n]
+  close $handle
+  set worst 0.0
+  set worst_pin ""
+  set pin ""
+  set ratio ""
+  set seen 0
+  foreach line $lines {
+    if {[regexp {^\s*Pin:\s+(\S+)\s+\(} $line -> name]} {
+      set pin $name
+      incr seen
+    } elseif {[regexp {^\s*(Partial|Cumulative) (side )?area ratio:\s+([0-9.eE+-]+)\s*$} $line -> kind side value]} {
+      set ratio $value
+    } elseif {[regexp {^\s*Required ratio:\s+([0-9.eE+-]+)} $line -> required]} {
+      if {$ratio eq "" || $pin eq ""} {
+        error "eco: antenna report of [$net getName]: a required ratio without its ratio: $line"
+      }
+      if {$required > 0 && $ratio / $required > $worst} {
+        set worst [expr {$ratio / $required}]
+        set worst_pin $pin
+      }
+      set ratio ""
+    } elseif {[regexp {ratio} $line]} {
+      error "eco: antenna report of [$net getName]: a line that the script does not read: $line"
+    }
+  }
+  if {($count > 0) != ($worst > 1.0)} {
+    error "eco: antenna report of [$net getName]: the check counts $count violations and the worst ratio read is [format %.3f $worst] of the rule's"
+  }
+  return [list $worst $worst_pin $count $seen]
+}
+
+# The free spare diode nearest to a place, within the reach, taken off the free list
+proc take_spare_diode {place} {
+  set best ""
+  set best_distance inf
+  foreach spare [expr {[dict exists $::free sg13g2_antennanp] ? [dict get $::free sg13g2_antennanp] : {}}] {
+    set d [distance [inst_center $spare] $place]
+    if {$d <= $::eco_antenna_reach * $::dbu && $d < $best_distance} {
+      set best $spare
+      set best_distance $d
+    }
+  }
+  if {$best ne ""} {
+    dict set ::free sg13g2_antennanp [lsearch -all -inline -not -exact [dict get $::free sg13g2_antennanp] $best]
+  }
+  return $best
+}
+
+set antenna_report $out_dir/eco_antenna_net.rpt
+set antenna_nets [dict create]
+dict for {name terms} [net_signatures] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $terms} {
+    set net [$block findNet $name]
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set antenna_nets $name $net
+    }
+  }
+}
+set diodes_tied 0
+for {set round 1} {1} {incr round} {
+  set violating {}
+  set checked 0
+  dict for {name net} $antenna_nets {
+    lassign [antenna_worst $net $antenna_report] worst pin count seen
+    incr checked
+    if {$worst > 1.0 - $eco_antenna_margin} {
+      lappend violating [list $net $worst $pin $count]
+      puts [format "eco: antenna round %d, %s at %.3f of the rule's ratio at %s (%d violations counted by the check)" \
+        $round $name $worst $pin $count]
+    }
+  }
+  puts [format "eco: antenna round %d, %d of %d rerouted nets above %.2f of the rule's ratio" $round \
+    [llength $violating] $checked [expr {1.0 - $eco_antenna_margin}]]
+  if {[llength $violating] == 0} {
+    break
+  }
+  if {$round > $eco_antenna_rounds} {
+    error "eco: [llength $violating] nets violate the antenna rule after [expr {$round - 1}] rounds of spare diodes"
+  }
+  set nets_round [net_signatures]
+  global_route -start_incremental
+  foreach entry $violating {
+    lassign $entry net worst pin count
+    set gate [$block findInst [file dirname $pin]]
+    if {$gate eq "NULL"} {
+      error "eco: antenna: no cell of pin $pin on [$net getName]"
+    }
+    set diode [take_spare_diode [inst_center $gate]]
+    if {$diode eq ""} {
+      error "eco: no free spare diode within $eco_antenna_reach um of $pin on [$net getName]"
+    }
+    set input [$diode findITerm A]
+    set tie [$input getNet]
+    set kept_net [$net isDoNotTouch]
+    $diode setDoNotTouch 0
+    $tie setDoNotTouch 0
+    $net setDoNotTouch 0
+    $input disconnect
+    $input connect $net
+    $tie setDoNotTouch 1
+    $net setDoNotTouch $kept_net
+    $diode setDoNotTouch 1
+    dict set spare_roles [$diode getName] "(diode of [$net getName])"
+    dict set antenna_nets [$tie getName] $tie
+    incr diodes_tied
+    puts [format "eco: %s tied to %s, %.0f um from %s" [$diode getName] [$net getName] \
+      [expr {[distance [inst_center $diode] [inst_center $gate]] / double($dbu)}] $pin]
+  }
+  check_cells_kept $places_before
+  puts "eco: [unroute_changed_nets $nets_round] nets to route again"
+  global_route -end_incremental
+  route_detailed eco_antenna_$round
+  save_stage final
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  report_corners eco_antenna_$round
+}
+puts "eco: $diodes_tied spare diodes tied to rerouted nets"
+
+# The diodes' load must not open a miss that the repair rounds closed
+if {$diodes_tied > 0} {
+  set fixes [changed_misses $nets_before]
+  dict for {fix slack} $fixes {
+    puts "eco: FAIL $fix after the antenna step, slack [format %.3f $slack] ns"
+  }
+  if {[dict size $fixes] > 0} {
+    error "eco: [dict size $fixes] misses on changed nets after the spare diodes"
+  }
+  puts "eco: no miss on changed nets after the spare diodes"
+}
+
 # Report the result, with the slack at each endpoint that the change reaches
 report_stage final
 set endpoints [lmap rewire $eco_rewires {expr {[lindex $rewire 0] eq "port" ? [continue] : "[lindex $rewire 0]/[lindex $rewire 1]"}}]
@@ -945,7 +1110,13 @@ foreach inst [$block getInsts] {
   dict incr rows "$cluster [cell_function $master] $state"
   if {$state eq "used"} {
     dict lappend used_in $place [cell_function $master]
-    set name [expr {[dict exists $names [$inst getName]] ? [dict get $names [$inst getName]] : "(buffer of a changed net)"}]
+    if {[dict exists $names [$inst getName]]} {
+      set name [dict get $names [$inst getName]]
+    } elseif {[dict exists $spare_roles [$inst getName]]} {
+      set name [dict get $spare_roles [$inst getName]]
+    } else {
+      error "eco: [$inst getName] is taken, and neither the change nor a repair took it"
+    }
     puts $taken [format "%-40s %-22s %s" [$inst getName] $master $name]
   }
 }
