@@ -449,9 +449,11 @@ three levels.
      - serious
      - The mapping reads slack from the database that it works on, and a
        script that takes free spare buffers and delay cells does the repair.
-     - the repair rounds of ``flow/eco_b_metal.tcl``, which found no miss on
-       a changed net in any run, so its branch that takes a spare buffer or
-       delay cell has not run yet
+     - the repair rounds of ``flow/eco_b_metal.tcl``, which find no miss on
+       a changed net of the real change; ``make eco_b-metal-cases`` runs the
+       branch that takes a spare delay cell once, on a planted hold miss
+       (``runs/release_2_1.rst``), and the branch that takes a spare buffer
+       for a slew or setup miss has not run
    * - P4
      - The plan gave the size bar as 64,000 cells and also as 1.5 times
        64,000, and the size check never sees the spares. The spares also

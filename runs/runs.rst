@@ -129,6 +129,15 @@ clocks and estimated wires, so they are estimates.
      - 0
      - 0 (deck), 0 (router)
      - 48.8% utilization, ECO B none added, moved or resized
+   * - release 2.1: all three levels from an empty build folder (release_2_1.rst)
+     - 16dc153 and c0c9957, clean clones
+     - GDS, views and every own check of the three levels, no sign-off
+     - not run (layouts as release 2.0)
+     - not run
+     - not run
+     - not read
+     - not run
+     - DEFs 0a35cb94, f56dfd4b, 4677e70a as release 2.0, GDS equal apart from dates
    * - ECO A on the spared base (eco_b_metal.rst)
      - 438437c and uncommitted changes, working tree
      - GDS

@@ -13,10 +13,28 @@ own clock. The block is flat, with twelve SRAM macros.
 
 ## Status
 
-**Release 2.0** was declared at commit 2ea64f9, with the misses below
-standing open. Its revision B's sign-off synthesis was fixed after that
-(commit 6b3ae89), on the same layouts, so build release 2.0 from commit
-e96f757, which records that fix's run, or later. It builds the base with 1,680 spare cells and
+**Release 2.1** is the commit that adds `runs/release_2_1.rst`. It keeps
+release 2.0's RTL, bench, limits and routed layouts, and adds three things
+(`runs/release_2_1.rst`):
+
+- a must-fail equivalence case for each revision that ends in a
+  counterexample (`eco_a-equiv-cell-bad`, `eco_b-equiv-cell-bad`): one cell
+  of the change given the complementary function is refuted in frame 1 at
+  the register that it drives, by a register-by-register proof;
+- an antenna step in the metal-only script, which ties free spare diodes to
+  rerouted nets, and a run of it and of a repair round on a case each
+  (`make eco_b-metal-cases`), both of which stayed metal-only;
+- a check of the three levels' final DEFs and GDS files against release
+  2.0's digests (`make check-release-digests`). Two clean clones with empty
+  build folders, at commits 16dc153 and c0c9957, rebuilt all three levels
+  and every own check from committed files, and matched the record byte for
+  byte (DEFs) and apart from date records (GDS).
+
+No routed DEF changed, so the sign-off results of release 2.0 stand for
+release 2.1, and no level is signed off. Release 2.0 was declared at commit
+2ea64f9, and its revision B's sign-off synthesis was fixed at commit 6b3ae89
+on the same layouts, so build release 2.0 from commit e96f757, which records
+that fix's run. Release 2.0 builds the base with 1,680 spare cells and
 makes revision B in a second stepping as a change of metal and via layers
 alone on revision A (`doc/plan.rst`, section Spare cells). One `make signoff
 SIGNOFF_RECORD=--record` in a clean clone of commit db5c2de ran every own
@@ -24,7 +42,7 @@ check and the sign-off command on all three levels side by side
 (`runs/release_2_0.rst`). Revision B's equivalence check failed there, and
 its sign-off ran again at commit 6b3ae89 with a sign-off synthesis of its own
 (same record, section "Revision B with its own sign-off synthesis"). No level
-ended SIGNOFF PASS, so nothing of this release is signed off.
+ended SIGNOFF PASS.
 
 | level | verdict | open |
 |---|---|---|
@@ -119,9 +137,11 @@ carries 1,680 spare cells, which a census checks through every stage. ECO A
 is made by a script on the routed base within the specification's cell and
 move budgets, and ECO B by a script on revision A that wires spare cells and
 changes only metal and via layers (no cell added, moved or resized, and only
-Metal1 to Metal5 and Via1 to Via4 differ from revision A's GDS). Each
+Metal1 to Metal5 and Via1 to Via4 differ from revision A's GDS), with an
+antenna step that ties free spare diodes. Each
 revision's netlist is proved equal to its patched RTL by the project's own
-proofs, and every check of the sign-off command passes on each level but the
+proofs, a one-cell fault in either change is refuted at its register, and
+every check of the sign-off command passes on each level but the
 mutant score.
 
 Open:
@@ -138,14 +158,15 @@ Open:
   sign-off runs; 39.8 s in revision B's run of 6b3ae89) against the 40 s
   that the sign-off command suggests, because the long receive run carries a
   2,047-byte frame at 300 kb/s;
-- the metal-only script has no antenna step of its own (the sign-off antenna
-  check judges revision B), and its repair rounds, which take a spare buffer
-  or delay cell for a miss on a changed net, have found no miss in any run,
-  so that branch has not run;
-- the proof that must fail in `eco_*-equiv-bad` ends INCONCLUSIVE rather than
-  with a counterexample, for both revisions; a scratch run of revision B's
-  with both resets named (held for 4 ticks) ended INCONCLUSIVE as well, its
-  search budget spent after 11 minutes;
+- the metal-only script's repair branch that takes a spare buffer for a slew
+  or setup miss has not run on any case (the delay-cell branch and the
+  antenna step ran once each, on planted cases);
+- the revisions' own final proofs, which let registers pair by behaviour,
+  end INCONCLUSIVE on the bad copies that the paired proof refutes, so the
+  refuted case shows the paired proof at work, not the final proof; the old
+  must-fail case (`eco_*-equiv-bad`) still ends INCONCLUSIVE too, and a
+  scratch run of revision B's with both resets named (held for 4 ticks)
+  ended INCONCLUSIVE as well, its search budget spent after 11 minutes;
 - nothing is signed off: only SIGNOFF PASS would sign a level off.
 
 The cell count is twice the plan's estimate (see `doc/plan.rst`, Size).
@@ -179,12 +200,15 @@ own checks, each with a bad input on which it must fail, are:
 | `scan-shift` | a pattern through every scan chain of the routed netlist, from X |
 | `reset-x` | no output unknown after each reset, in four-state RTL simulation |
 | `eco_*-equiv` | the revision's netlist against its patched RTL, in two proofs |
+| `eco_*-equiv-cell-bad` | a register-by-register proof refutes a copy of the revision's netlist with one cell of the change complemented, at the register that it drives, and passes the netlist itself |
 | `eco_*-frozen-list` | the revision's frozen exceptions against what its ECO changed |
 | `eco_*-diff-bad` | the netlist difference's final comparison, on a change with one pin left on its old net |
 | `check-mask-change` | the mask layers that revision B changes against revision A, none below Metal1 |
 | `check-eco-spares-bad` | the count of free spares of each function within reach of each ECO room |
 | `check-spares` | the census of every spare cell in each base stage and in both revisions, and the cells with the spares against the size bar |
 | `eco_b-metal-bad` | the metal-only ECO stops at a spare out of reach and at a moved filler |
+| `eco_b-metal-cases` | the metal-only ECO's antenna step and a repair round act on a case each, and the results stay metal-only |
+| `check-release-digests` | the three final DEFs and GDS files (date records blanked) against release 2.0's record, `runs/release_2_0_digests.txt` |
 
 The base carries spare cells (`BASE_SPARES=1`, the default), and ECO B is
 made from spares alone, as wires and vias (`ECO_B_METAL`, which follows
