@@ -527,9 +527,10 @@ three levels.
        nets are likely to need some.
      - serious
      - Every cluster carries one spare diode for each of its buffers (156
-       in all). The ECO is to mend a violation by a higher layer or a spare
-       diode, but that step is not in its script yet.
-     - sign-off antenna check on revision B
+       in all). The script checks every rerouted net and ties the nearest
+       free spare diode to a net that violates, in wires and vias alone.
+     - sign-off antenna check on revision B, and ``make eco_b-metal-cases``,
+       whose antenna case tied 4 spare diodes (``runs/release_2_1.rst``)
    * - P7f
      - The equivalence checks pair registers by name, a taken spare keeps
        its spare name, and the unused spares have no RTL counterpart. A
