@@ -553,3 +553,135 @@ three levels.
      - One statement, matching the check: it counts the netlist's scan
        flops on each clock and splits the ``clk_bb`` count equally.
      - ``make scan-shift``, ``make check-final`` on both revisions
+
+Review of the lower-power base
+------------------------------
+
+The plan's section Power, which makes release 3.0's base by clock gating in
+synthesis, was reviewed by a reviewer who had no part in it and was given
+only the requirements and the plan. The cases below were worked by hand from
+those documents. The plan was corrected for each. No gated base has been
+placed yet, so no run covers these cases so far: the last column names the
+check or run that is to cover each, and none of them has run on a gated
+base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - to be covered by
+   * - G1
+     - A gate that synthesis inserts with its test enable tied low passes
+       the equivalence check (``scan_en`` held at 0), shift-mode timing, DRC
+       and LVS. Only scan shift could see it, and only if the gate's enable
+       is 0 or X during shift.
+     - moderate
+     - The scan swap step connects every gate's SCE to ``scan_en`` and
+       removes tie cells left without a load. The floorplan check counts the
+       gates against the synthesis and requires each SCE on ``scan_en``, and
+       must fail on a copy with one SCE tied low.
+     - ``make check-floorplan`` and its bad case in CI, ``make
+       scan-shift`` on the routed base
+   * - G2
+     - The allocator's load enables are the outputs of its one-cycle loop
+       (+2.734 ns into the loop, against the 1.25 ns floor). Gated, the loop
+       ends at gate enable pins, which the allowance check does not name.
+       An enable cone that reaches a ``clk_ring`` register would put a
+       crossing on a gated clock.
+     - serious
+     - ``u_slice_allocator`` and ``u_cca_decision`` stay ungated. Every group
+       whose enable cone reaches a ``clk_ring`` register stays ungated, and
+       the trial lists them. Sign-off's slack checks time every gate enable
+       at both corners.
+     - synthesis trial's list of ungated groups, ``make check-eco-room``,
+       sign-off ``slack`` and ``crossings``
+   * - G3
+     - A gate's latch has no reset. If ``clk_bb`` stopped during reset, or an
+       enable came from a register without reset, the gated clock could be
+       unknown at the release, and the first cycle after it would differ
+       from the RTL's, which has no synthesis gates.
+     - moderate
+     - ``clk_bb`` runs during reset (48 cycles at least, by the interface).
+       Groups whose enable cone holds a register without reset stay
+       ungated. The synthesis-only input delay on the four static or
+       asynchronous ports is stated, with the reason.
+     - four-state reset check on the gated netlist, sign-off gate-level
+       simulation
+   * - G4
+     - Most leaves near the allocator would become gate outputs. A hold flag
+       of ECO A on a gated leaf loads only while that gate is open, and the
+       flag is lost. A leaf that feeds gate clock pins is clocked early.
+     - serious
+     - The allocator stays ungated (G2). The ECO scripts trace each new or
+       taken flop's clock pin to ``clk_bb`` through buffers alone and stop
+       at a gate, and the allowance check counts only ungated leaves.
+     - ``make eco_a`` on the gated base, ``make check-eco-room``, a bad case
+       with a flop on a gated leaf
+   * - G5
+     - ECO B's new bit is ``settings.cca_carrier_sense`` in
+       ``u_config_registers`` (not in ``u_cca_decision``), whose group is
+       gated in the base. A metal-only difference that gates it needs a
+       spare gate that does not exist, and regrouping bits would move clock
+       pins of unchanged flops.
+     - serious
+     - The metal-only difference is synthesized with that bit ungated, so
+       that its enable is logic on a spare MUX2, and the base's grouping of
+       the other bits is kept. The proofs read library gates as enables,
+       with ``scan_en`` and ``test_mode`` at 0, and a must-fail case swaps two
+       gates' enables.
+     - ``make eco_b-equiv``, sign-off ``equiv`` and ``rtl`` on revision B,
+       ``make check-mask-change``
+   * - G6
+     - Gating removes the enable logic of 5,461 bits, so the starting
+       utilization on the frozen core falls below the plan's 46%, and the
+       spare flops near the gated registers need ungated leaves.
+     - moderate
+     - The core stays the frozen outline. The trial's cell count, area and
+       utilization are recorded against the floorplan check's bounds, and
+       the census checks every spare flop's clock.
+     - ``make check-floorplan``, ``make check-spares``
+   * - G7
+     - Every figure of the engineering changes and the spare cells (hold
+       margins, loop slacks, free leaf slots, reach, cluster centres) was
+       measured on the ungated base.
+     - serious
+     - Release 3.0 is a new base, and revisions A and B are made on it
+       again, with every own check and sign-off run again from an empty
+       build folder.
+     - release 3.0 sign-off run
+   * - G8
+     - The estimate charged one gate a group, while the trial inserted 1,209
+       gates, which cost about 2.2 mW more. The power of gates that the RTL
+       does not have shows only in a gate-level run.
+     - moderate
+     - The plan gives the saving with the trial's gate count (about 16 mW),
+       and the figure that counts is sign-off's power on the routed gated
+       base, whose workload runs on the final netlist.
+     - sign-off ``power`` on the gated base
+   * - G9
+     - The clock slew limit was not said to be sign-off's, and sg13g2_slgcp_1
+       has drive 1.
+     - moderate
+     - The 150 ps limit is sign-off's clock check. The worst gate output
+       slew is recorded with the tree.
+     - sign-off ``clocks`` and ``electrical``
+   * - G10
+     - Gates and buffers scale differently between corners, so branches
+       balanced at the slow corner part at the fast one, against +0.080 ns
+       of hold in the base.
+     - moderate
+     - The latency spread at both corners, the port-register skew, the
+       fast-corner hold at every SRAM clock pin and the count of hold repair
+       cells are recorded for the routed gated base.
+     - sign-off ``slack`` and ``clocks``, the run record
+   * - G11
+     - The draft named tool options in ``doc/``, and its heading repeated the
+       grid's.
+     - minor
+     - The grid's section is Power grid, and the settings are described,
+       with the script in ``tools/``.
+     -

@@ -289,8 +289,8 @@ channel, and no signal needs to cross a macro north to south.
 Each macro has a 10 um placement halo. The sample bus stays in the north
 centre, the neighbor read on the west and the buffer traffic on the east.
 
-Power
------
+Power grid
+----------
 
 The grid has Metal1 rails on every row, Metal5 straps running east and west,
 and TopMetal1 straps running north and south, which carry the block's supply
@@ -1643,3 +1643,271 @@ would add about 0.42 mW to the 42.5 mW of the workload, besides their share of
 the tree buffers. The sign-off run of release 2.0 measured 44.0 mW for the
 spared base against 42.4 mW for release 1.1's base, 1.1 mW more of it in the
 clock network and 0.4 mW in the sequential cells.
+
+Power
+-----
+
+On the sign-off workload the spared base draws 44.0 mW at the typical corner
+(sign-off run of db5c2de). Nearly all of it is clock: the flip-flops draw
+26.7 mW, 88% of it at their clock pins, and the clock tree 13.8 mW, while
+most registers load far less often than they are clocked. Release 3.0 is to
+bring the base, and revisions A and B made on it again, to 35.2 mW or less
+(20% below 44.0 mW) on the same workload, by having synthesis turn register
+enables into clock gates at frozen RTL, outline, pins, macros and grid. It
+is a new base: every figure of the sections on the engineering changes and
+the spare cells is to be measured again on it. None of this section is built
+yet but the synthesis trials at its end, so the steps and checks below are
+what the gated base must have, not what the flow does today.
+
+The tables come from ``scripts/power_breakdown.py`` (``make
+power-breakdown``, with ``POWER_RUN`` and ``POWER_NETLIST`` naming the run's
+folder and netlist), which reads that run's ``power/instances.tsv``, the
+activity that the power was computed with, and the routed netlist.
+
+.. list-table:: Power by kind
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - mW
+     - share
+   * - flip-flops
+     - 9,744
+     - 26.67
+     - 60.6%
+   * - clock buffers
+     - 1,673
+     - 13.75
+     - 31.2%
+   * - other logic, repair buffers and ties
+     - 61,174
+     - 2.60
+     - 5.9%
+   * - SRAM macros
+     - 12
+     - 0.55
+     - 1.2%
+   * - spare cells
+     - 1,680
+     - 0.43
+     - 1.0%
+   * - clock gates
+     - 7
+     - 0.02
+     - 0.1%
+   * - total
+     -
+     - 44.01
+     -
+
+.. list-table:: Flip-flops by unit, and the saving if every enable group of four flops or more were gated
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - with an enable
+     - flop mW
+     - saving (mW)
+   * - u_config_registers
+     - 1,281
+     - 1,277
+     - 6.39
+     - 8.23
+   * - g_slice[0] to g_slice[3], each
+     - 1,061
+     - 682
+     - 4.99, 3.60, 2.93, 2.29
+     - 2.57, 1.87, 1.48, 1.12
+   * - u_hop_engine
+     - 1,802
+     - 118
+     - 1.12
+     - 0.60
+   * - u_tx_ingest
+     - 168
+     - 126
+     - 0.81
+     - 0.82
+   * - u_slot_timer
+     - 141
+     - 133
+     - 0.71
+     - 0.64
+   * - u_slice_allocator
+     - 73
+     - 62
+     - 0.36
+     - 0.29
+   * - SRAM wrappers (read-data registers)
+     - 448
+     - 0
+     - 2.2
+     - none
+   * - other units
+     - 1,546
+     - 541
+     - 1.2
+     - 0.63
+   * - total
+     - 9,744
+     - 5,787
+     - 26.67
+     - 18.25
+
+The saving counts each flop's share of its leaf buffer. A flop saves its
+clock-pin power and its leaf share times 1 - d/g, where d is the duty of its
+enable and g the share of clock edges that it sees today (1 where no gate is
+ahead of it). Each gate is charged its own power (1.80 uW at an open clock
+plus 7.52 fJ an output edge, fitted on the seven existing gates) and one leaf
+sink. The model counted one gate a group (209 gates); with the 1,209 gates
+of the synthesis trial below, at about 4.5 flops a gate, the gates cost about
+2.2 mW more, so the expected saving is about 16 mW and the base about 28 mW.
+
+Enables
+~~~~~~~
+
+Of the 9,744 flops, 5,787 have an enable, 3,885 of them behind the existing
+gates. The largest groups are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - flops
+     - duty of the enable
+     - flop power (uW)
+   * - u_config_registers.plans
+     - 688
+     - 0.0002
+     - 3,512
+   * - u_config_registers.settings
+     - 261
+     - 0.005
+     - 1,326
+   * - the slices' CIC and FIR stages
+     - 96 a group, 5 to 7 groups a slice
+     - 0.01 to 0.04
+     - 157 to 325 a group
+   * - the slices' framer timing and energy
+     - 66
+     - under 0.0001
+     - 190 to 266
+   * - u_tx_ingest.buf_wdata and skid_data
+     - 52 and 33
+     - under 0.0002
+     - 243 and 171
+   * - ring access (access_wdata, cfg_rdata, response_rdata)
+     - 33 to 49
+     - 0.006
+     - 155 to 226
+
+The 1,736 ungated flops in 56 registers whose enable is asserted under 1% of
+the time draw 8.6 mW, ``u_config_registers`` alone 6.4 mW.
+
+What gating cannot reach
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flops without an enable keep 10.5 mW of clock, the tree above the leaves
+5.2 mW, and the data and logic 5.7 mW. Two shares could only be saved by an
+RTL change, which release 3.0 does not make:
+
+* The SRAM wrappers' read-data registers (448 flops, about 2.2 mW) load every
+  cycle, although their Q changes in at most 0.05% of cycles. An enable from
+  the registered read strobe would make them gateable.
+* The single-port SRAMs are held with REN asserted (duty 0.99 to 1.0) while
+  MEN is asserted in at most 1% of cycles. The eight single-port macros draw
+  0.5 mW, of which an access-qualified REN would save a share.
+
+Gating settings
+~~~~~~~~~~~~~~~
+
+The synthesis setting lives in ``tools/synth.tcl`` (see ``tools/README.rst``):
+
+* the gate is sg13g2_slgcp_1, the cell of the existing gates, whose test
+  enable lets scan shift clock every flop;
+* a gate needs at least 4 bits, since groups of one to three save under
+  0.1 mW in all and each gate adds a tree level; the most bits behind one
+  gate follow the gate's drive, about 4.5 on average in the trial, so each
+  gate takes the place of a leaf buffer and needs no subtree;
+* ``u_slice_allocator`` and ``u_cca_decision`` stay ungated (0.3 mW), so
+  that the allocator's one-cycle loop keeps register endpoints for its
+  1.25 ns floor and ECO A's hold flags and the CCA flags sit beside ungated
+  registers;
+* every group whose enable cone reaches a ``clk_ring`` register, or a
+  register without reset, stays ungated, so that no crossing and no unknown
+  power-up value reaches a gate; the trial lists them;
+* the synchronizers' stages have no enable and stay ungated, and the spare
+  flops, which the spare stage adds after synthesis, are never gated.
+
+Synthesis takes every enable as untimed while ``rst_bb_n``, ``rst_ring_n``,
+``scan_en`` and ``test_mode`` have no input delay, because every register's
+clear comes from a reset synchronizer whose test-mode bypass passes the port
+through. The synthesis script therefore gives those four ports an input
+delay of 0 ns for synthesis alone. Layout and sign-off keep the constraints
+as they are, with the ports held by case analysis or asynchronous.
+
+Test enable, tree and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis ties the new gates' SCE pins low. The scan swap step connects the
+SCE pin of every sg13g2_slgcp_1 to ``scan_en``, as the existing gates' are,
+and removes the tie cells that are left without a load. The floorplan check
+counts the gates against the synthesis and requires each SCE on ``scan_en``
+through buffers alone, and must fail on a copy with one SCE tied low.
+``make scan-shift`` shifts every chain of the routed netlist from X.
+
+The tree builder places the gates beside their flops and balances the gated
+leaves against the free ones. Leaves stay at eight sinks or fewer, and clock
+slew within the sign-off limit of 150 ps. A gate is clocked earlier than its
+flops by its own delay, so an enable has that much less time to the gate's
+setup at the slow corner and that much more for hold at the fast corner.
+Sign-off's slack checks time every gate enable at both corners; the routed
+trial's worst gate-enable slack at each corner, the latency spread of the
+tree, the port skew and the fast-corner hold at every SRAM clock pin are
+read before detailed routing and recorded. ``clk_bb`` runs while
+``rst_bb_n`` is asserted (its minimum low time is 48 ``clk_bb`` cycles), so
+every gate's latch follows its enable through the reset.
+
+Size
+~~~~
+
+The trial's synthesis has 51,158 cells against 61,376, since each gated bit
+loses its enable multiplexer. The core stays the frozen outline, so the
+starting utilization falls below the floorplan's 46% and is to be measured
+on the trial against the floorplan check's bounds; the spare mix and the
+size bar are counted again on the new netlist.
+
+Spares and the later changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops join leaves that the tree builder gives them, which must not
+be gate outputs. ECO A's hold flags and ECO B's new bit join existing leaves
+and chains as before, with no new gate. The ECO scripts must trace each new
+or taken flop's clock pin to ``clk_bb`` through buffers alone and stop at a
+gate. ECO B's new bit is ``settings.cca_carrier_sense`` in
+``u_config_registers``, whose register group is gated in the base. The
+metal-only difference is therefore synthesized with that bit left ungated,
+so that its enable comes out as logic for a spare MUX2 and the spare flop
+keeps its ungated leaf; the all-layer revision B may gate it.
+
+Proofs
+~~~~~~
+
+Sign-off's ``equiv`` and ``rtl`` checks prove clock gates as enables. The
+project's own ECO proofs and the proof in CI compare netlists in which an
+enable is a gate on one side and logic on the other, so their job files read
+library clock gates as enables, with ``scan_en`` and ``test_mode`` held at 0.
+A must-fail case swaps two gates' enables in a copy of the gated netlist.
+
+Trials
+~~~~~~
+
+Syntheses of the whole design with the gate cell and four bits first
+inserted no gate: synthesis reported 1,015 bits with a late or untimed
+enable and counted no other candidate, under the register policy ``keep``
+and without it, and with the reset inputs named. ``config_registers`` alone
+got 278 gates for 1,273 bits. Taking the constraints apart showed the cause
+above. With the input delay of 0 ns on the four ports, synthesis inserted
+1,209 gates for 5,461 bits and left 158 bits in sets of fewer than four.
+That trial did not yet leave the allocator and the CCA decision ungated, and
+no gated base has been placed yet.

@@ -151,3 +151,14 @@ $(VIEWS)/$(DESIGN).v: $(B)/final.v
 $(VIEWS)/$(DESIGN).gds: $(B)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
+
+# Power by unit, kind and enable group from a sign-off run of the base, with the saving of gating each group
+# POWER_RUN is the sign-off run's folder, and POWER_NETLIST the routed netlist that it read.
+POWER_RUN ?= $(BUILD)/signoff-$(DESIGN)
+POWER_NETLIST ?= $(B)/final.v
+.PHONY: power-breakdown
+power-breakdown: scripts/power_breakdown.py | $(B)
+	python3 scripts/power_breakdown.py --liberty $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --netlist $(POWER_NETLIST) --power $(POWER_RUN)/power/instances.tsv \
+	  --activity $(POWER_RUN)/activity/activity.tcl > $(B)/power_breakdown.txt
+	@head -40 $(B)/power_breakdown.txt
