@@ -34,9 +34,23 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Turn register enables into clock gates where CLOCK_GATING is 1, leaving the allocator's loop and the CCA
+# flags on plain registers
+set clock_gating [expr {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING) eq "1"}]
+if {$clock_gating} {
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -except {u_slice_allocator u_cca_decision}
+}
+
 read_rtl -top wisun_bb {*}$rtl_files
 link_design wisun_bb
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# Time the reset, scan and test ports for synthesis alone
+# Without an input delay there, every register's clear reads a port through the reset synchronizers'
+# test-mode bypass, and synthesis takes every enable as untimed and gates none.
+if {$clock_gating} {
+  set_input_delay 0.0 -clock clk_bb [get_ports {rst_bb_n rst_ring_n scan_en test_mode}]
+}
 
 # Keep the instantiated clock gates, also those that are always enabled
 set_dont_touch [get_cells -hierarchical *u_icg]

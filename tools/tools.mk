@@ -16,7 +16,7 @@ SRAM_LIBS := $(foreach m,$(SRAMS),$(call sram_lib,$(m)))
 # Synthesis: netlist, stages for the equivalence check, and the reference without scan outputs
 # $(1) output folder, $(2) SDC, $(3) RTL files
 define synth_run
-SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LIBS='$(CELL_LIB) $(SRAM_LIBS)' \
+SYNTH_CLOCK_GATING=$(CLOCK_GATING) SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LIBS='$(CELL_LIB) $(SRAM_LIBS)' \
   $(PINNED) gatesyn --run-record $(1)/synth.run.json tools/synth.tcl $(1) $(2) $(THREADS) $(3) > $(1)/synth.log 2>&1 \
   || { tail -20 $(1)/synth.log; exit 1; }
 grep -E 'FLOW-040|^cells|^area|worst slack' $(1)/synth.log
