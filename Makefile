@@ -12,6 +12,9 @@ SDC_FILES := $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc))
 # Spare cells in the base, for a metal-only ECO B (0 builds the base of release 1.x without them)
 BASE_SPARES ?= 1
 
+# Clock gates from register enables in synthesis, for the lower-power base (0 builds release 2.1's base)
+CLOCK_GATING ?= 0
+
 include tools/tools.mk
 include tools/proofs.mk
 
@@ -53,8 +56,12 @@ define stop_clock
 @rm -f $(B)/$(1).start
 endef
 
-# Synthesis
-$(B)/synth.inputs: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE | $(B)
+# Synthesis, redone where the clock gating setting changes
+$(B)/gating.mode: FORCE | $(B)
+	@echo "CLOCK_GATING=$(CLOCK_GATING)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): CLOCK_GATING=$(CLOCK_GATING)"; fi
+
+$(B)/synth.inputs: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(B)/gating.mode FORCE | $(B)
 	$(stamp)
 
 $(B)/synth.v: $(B)/synth.inputs
@@ -132,11 +139,13 @@ check-placed: $(B)/placed.odb
 # Derive a bad floorplan (a turned macro, a lost keep-out) and see the check fail on it
 check-floorplan-bad: $(B)/scan_stitch.odb
 	sed -e 's/^\(    - u_nbr_bank0\.u_sram .*\) FS ;/\1 N ;/' \
-	    -e '/PLACEMENT + COMPONENT u_plan_list/d' $(B)/scan_stitch.def > $(B)/bad_floorplan.def
+	    -e '/PLACEMENT + COMPONENT u_plan_list/d' -e 's/ ( u_rx_stream\.u_clock_gate\.u_icg SCE )//' \
+	    $(B)/scan_stitch.def > $(B)/bad_floorplan.def
 	python3 scripts/check_floorplan.py $(B)/bad_floorplan.def > $(B)/bad_floorplan.txt; test $$? -eq 1
 	grep -E '^FAIL|passed' $(B)/bad_floorplan.txt
 	grep -q '^FAIL macro orientation: u_nbr_bank0' $(B)/bad_floorplan.txt
 	grep -q '^FAIL macro keep-outs: no halo at u_plan_list' $(B)/bad_floorplan.txt
+	grep -q "^FAIL clock gates' test enables on scan_en: 1 of .* u_rx_stream.u_clock_gate.u_icg" $(B)/bad_floorplan.txt
 
 # Readiness of the globally placed design in each mode: constraints that match, no unconstrained endpoint,
 # legal macros, connected supplies

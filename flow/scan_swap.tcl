@@ -51,5 +51,35 @@ if {$swapped == 0} {
   error "no flop was swapped"
 }
 
+# Put every clock gate's test enable on scan_en, since synthesis ties those of its own gates low
+set gate_count 0
+set gates_moved 0
+set ties_removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $scan_clock_gate} {
+    continue
+  }
+  incr gate_count
+  set test_enable [$inst findITerm SCE]
+  set old [$test_enable getNet]
+  if {$old eq $scan_en} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_en
+  incr gates_moved
+
+  # Remove a tie cell that no load is left on
+  if {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+    set driver [[lindex [$old getITerms] 0] getInst]
+    if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old
+      incr ties_removed
+    }
+  }
+}
+puts "scan swap: $gate_count clock gates, $gates_moved test enables moved to scan_en, $ties_removed tie cells removed"
+
 global_connect
 save_stage scan_swap

@@ -360,6 +360,13 @@ def main():
     loose = sorted(scan - in_chain)
     checker.check("every scan flop chained", not loose, f"{len(loose)} left out" if loose else f"{len(scan)} flops")
 
+    # Test enables of the clock gates, which scan shift needs open
+    gates = sorted(name for name, (master, *_) in components.items() if master == settings["scan_clock_gate"])
+    on_scan_en = set(through_repeaters(pin_of.get(("PIN", "scan_en"))))
+    stray = [gate for gate in gates if (gate, "SCE") not in on_scan_en]
+    checker.check("clock gates' test enables on scan_en", bool(gates) and not stray,
+                  f"{len(stray)} of {len(gates)} elsewhere, such as {stray[0]}" if stray else f"{len(gates)} gates")
+
     print(f"{checker.passed} passed, {checker.failed} failed", flush=True)
     sys.exit(1 if checker.failed else 0)
 
