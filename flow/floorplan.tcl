@@ -54,6 +54,11 @@ set core_h     [expr {ceil(sqrt($core_area * $core_aspect) / $row_h) * $row_h}]
 set core_w     [expr {ceil($core_h / $core_aspect / $site_w) * $site_w}]
 set margin_x   [expr {ceil($core_margin / $site_w) * $site_w}]
 set margin_y   [expr {ceil($core_margin / $row_h) * $row_h}]
+# Keep the frozen core where the settings give it, whatever the netlist's area
+if {[llength $core_size] == 2} {
+  puts [format "floorplan: %.2f x %.2f um for the target utilization, frozen core taken" $core_w $core_h]
+  lassign $core_size core_w core_h
+}
 set die_w      [expr {$core_w + 2 * $margin_x}]
 set die_h      [expr {$core_h + 2 * $margin_y}]
 puts [format "floorplan: cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \

@@ -26,6 +26,8 @@ foreach master $sram_masters {
 
 # Floorplan
 set core_utilization 0.46
+# Frozen core of the base, width and height in um, which the 46% start gave the ungated netlist
+set core_size        {3152.64 1576.26}
 set core_aspect      0.5
 # No power ring: the margin between core and die only holds the pins
 set core_margin      10.0
