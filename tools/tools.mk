@@ -29,7 +29,8 @@ endef
 # $(1) script, $(2) log
 PNR_ENV = DESIGN=$(DESIGN) DESIGN_DIR=$(B) SDC_FILE=$(SDC) THREADS=$(THREADS) \
   FLOW_REPAIR_PRELUDE='set_signoff_parts -noise_cures 0' \
-  FLOW_REPAIR_DESIGN_OPTIONS='-case_ports'
+  FLOW_REPAIR_DESIGN_OPTIONS='-case_ports' \
+  FLOW_REPAIR_LATE_OPTIONS='$(if $(filter 1,$(CLOCK_GATING)),-case_ports -slew_margin 20)'
 define pnr_run
 $(PNR_ENV) $(PINNED) laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 \
   || { tail -20 $(2); exit 1; }
