@@ -1856,6 +1856,13 @@ counts the gates against the synthesis and requires each SCE on ``scan_en``
 through buffers alone, and must fail on a copy with one SCE tied low.
 ``make scan-shift`` shifts every chain of the routed netlist from X.
 
+The gated base hangs over a thousand more test enables on ``scan_en``. Under
+the case analysis of the ``func`` and ``shift`` modes the flow's timer gives
+that constant net no slew, while sign-off judges its slew in both modes, so
+after global routing the flow lifts the case analysis of ``scan_en`` and
+``test_mode`` for one more repair of slew, with a margin of 20%, and reads
+the constraints again.
+
 The tree builder places the gates beside their flops and balances the gated
 leaves against the free ones. Leaves stay at eight sinks or fewer, and clock
 slew within the sign-off limit of 150 ps. A gate is clocked earlier than its

@@ -96,7 +96,7 @@ estimate_parasitics -placement
 report_corners cts_built
 
 # Repair setup and hold at both corners
-repair_design -max_utilization $max_utilization
+repair_design -max_utilization $max_utilization {*}$::env(FLOW_REPAIR_LATE_OPTIONS)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $max_utilization
 estimate_parasitics -placement
@@ -104,7 +104,7 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 estimate_parasitics -placement
 
 # Mend the slews of hold buffers on long nets, then the hold that this costs
-repair_design -max_utilization $max_utilization
+repair_design -max_utilization $max_utilization {*}$::env(FLOW_REPAIR_LATE_OPTIONS)
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 estimate_parasitics -placement

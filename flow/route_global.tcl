@@ -37,7 +37,18 @@ report_corners route_global_routed
 
 # Repair what the routes cost, and route the changed nets again
 global_route -start_incremental
-repair_design -max_utilization $max_utilization
+repair_design -max_utilization $max_utilization {*}$::env(FLOW_REPAIR_LATE_OPTIONS)
+
+# Repair the slew of the scan and test enable trees with their case analysis lifted, where the late
+# repair options are given
+# Under case analysis the timer gives those nets no slew, while sign-off judges their slew in both modes,
+# and a gated base hangs over a thousand more test enables on scan_en.
+if {$::env(FLOW_REPAIR_LATE_OPTIONS) ne ""} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -max_utilization $max_utilization {*}$::env(FLOW_REPAIR_LATE_OPTIONS)
+  read_constraints
+  set_sram_hold_margin
+}
 repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement -max_displacement $detail_max_displacement
