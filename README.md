@@ -31,7 +31,18 @@ release 2.0's RTL, bench, limits and routed layouts, and adds three things
   byte (DEFs) and apart from date records (GDS).
 
 No routed DEF changed, so the sign-off results of release 2.0 stand for
-release 2.1, and no level is signed off. Release 2.0 was declared at commit
+release 2.1, and no level is signed off.
+
+**Release 3.0**, a lower-power base by clock gating in synthesis at frozen
+RTL, is in progress and not released. `make CLOCK_GATING=1` builds it; the
+default of 0 still builds release 2.1's base and revisions byte for byte.
+The plan and its review are in `doc/plan.rst` (section Power) and
+`doc/design_review.rst` (cases G1 to G11). The fifth trial of the gated
+base drew 28.1 mW against 44.0 mW on the sign-off workload, and passed
+sign-off's slack, clocks, electrical and power checks, at commit f5d2618; the
+second trial also passed equivalence, RTL, crossings and size
+(`runs/gating_trial.rst`). Revisions A and B have not
+been made on it, and the table below holds none of its figures. Release 2.0 was declared at commit
 2ea64f9, and its revision B's sign-off synthesis was fixed at commit 6b3ae89
 on the same layouts, so build release 2.0 from commit e96f757, which records
 that fix's run. Release 2.0 builds the base with 1,680 spare cells and
