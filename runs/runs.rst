@@ -138,15 +138,15 @@ clocks and estimated wires, so they are estimates.
      - not read
      - not run
      - DEFs 0a35cb94, f56dfd4b, 4677e70a as release 2.0, GDS equal apart from dates
-   * - clock-gated base, trials 1 to 4 (gating_trial.rst)
-     - 81ffe93 to bf2443a and the next commits' changes, working tree
+   * - clock-gated base, trials 1 to 5 (gating_trial.rst)
+     - 81ffe93 to f5d2618, working tree
      - GDS, sign-off power, slack, clocks, electrical (and equiv, rtl, crossings, size on trial 2)
-     - +0.718 sign-off (trial 2)
+     - +0.682 sign-off (trial 5)
      - 0
-     - +0.087 sign-off (trial 2)
+     - +0.073 sign-off (trial 5)
      - not read
      - not run
-     - 48.0% utilization, 1,206 clock gates, 28.1 mW (trial 2)
+     - 48.0% utilization, 1,206 clock gates, 28.1 mW (trials 2 to 5)
    * - ECO A on the spared base (eco_b_metal.rst)
      - 438437c and uncommitted changes, working tree
      - GDS
