@@ -194,4 +194,10 @@ floorplan check (36 passed on trials 2, 4 and 5, with every gate's test
 enable on ``scan_en``) and, on trial 4's netlist, scan shift, which passed on
 every chain. Equivalence, RTL, crossings and size ran on trial 2 only. DRC, LVS, gate-level simulation, IR drop, the four-state reset check
 on a gated netlist, the ECO room check and the census were not run, and
-revisions A and B were not made on a gated base.
+revisions A and B were not made on a gated base. One try of ECO A on trial
+5's base (``make CLOCK_GATING=1 eco_a``) stopped in the netlist difference:
+after its four new registers and 284 candidates for the change's points that
+matched on the vectors but not in the solver, ``scripts/eco_diff.py`` ended
+with Python's RecursionError in its simulation of the gated base
+(``value``, line 190). That script has to take gated netlists before ECO A
+can be made on this base.
