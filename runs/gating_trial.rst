@@ -198,6 +198,9 @@ revisions A and B were not made on a gated base. One try of ECO A on trial
 5's base (``make CLOCK_GATING=1 eco_a``) stopped in the netlist difference:
 after its four new registers and 284 candidates for the change's points that
 matched on the vectors but not in the solver, ``scripts/eco_diff.py`` ended
-with Python's RecursionError in its simulation of the gated base
-(``value``, line 190). That script has to take gated netlists before ECO A
-can be made on this base.
+with Python's RecursionError in its simulation (``value``, line 190), whose
+limit the script sets to 1,000,000 frames. A scratch search found no
+combinational loop in either netlist as the script reads them, so the loop
+is most likely one that the script's own candidate cells close; this was not
+traced further. That script has to take gated netlists before ECO A can be
+made on this base.
