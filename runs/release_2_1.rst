@@ -13,9 +13,8 @@ Must-fail proofs that are refuted
 The existing must-fail case (``eco_*-equiv-bad``) compares the start
 database's netlist with the revision's synthesis. The two part only after a
 long sequence, so the proof ends INCONCLUSIVE, not in a counterexample. It
-stays in the own checks, and its target now says so when it runs::
-
-    [eqcheck] Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; ...
+stays in the own checks, and its target now says so when it runs. The
+verdict lines of both cases are in ``tools/logs/release_2_1_proofs.txt``.
 
 The new case, ``eco_*-equiv-cell-bad``, starts from the revision's routed
 netlist. ``scripts/equiv_bad_cell.py`` takes the cells of the change (new, or
@@ -25,7 +24,7 @@ cell with the same inputs and the complementary function. It gives that
 instance the complementary master, so that the register's next state differs
 in every state. A register-by-register proof (every register paired by name,
 ``scan_en`` held at 0) then compares the copy with the routed netlist. The
-target passes only if that proof ends NOT-EQUIVALENT in frame 1 or 2 at a
+target passes only if that proof finds the netlists not equivalent in frame 1 or 2 at a
 register that the script named, with a trace written, if the same proof
 passes the routed netlist against itself, and if the reading of the report
 fails on that passed proof.
@@ -40,18 +39,16 @@ fails on that passed proof.
    * - A
      - eco_a__092575_, NOR3 to OR3 (101 cells of the change, 7 candidates)
      - u_slice_allocator.held[1]
-     - NOT-EQUIVALENT, frame 1, in about 3 s
+     - not equivalent, frame 1, in about 3 s
    * - B
      - spare_slice_allocator_3_inv_1_38, INV to BUF (90 cells, 2 candidates)
      - spare_cca_decision_0_sdfrbpq_1_0 (the spare flop that carries the new bit)
-     - NOT-EQUIVALENT, frame 1, in about 3 s
+     - not equivalent, frame 1, in about 3 s
 
 ::
 
     equiv-bad: cell eco_a__092575_ (sg13g2_nor3_1) becomes sg13g2_or3_1, the complement; its output X stays on net eco_a_net_32
     equiv-bad: net eco_a_net_32 drives D of register u_slice_allocator.held[1] (sg13g2_sdfrbpq_1)
-    refutation: NOT-EQUIVALENT the designs differ at u_slice_allocator.held[1]:data in frame 1; suspect cell eco_a__092575_ (sg13g2_or3_1)
-    refutation: NOT-EQUIVALENT the designs differ at spare_cca_decision_0_sdfrbpq_1_0:data in frame 1; suspect cell spare_slice_allocator_3_inv_1_38 (sg13g2_buf_1)
 
 Two scratch runs first tried the revision's own final proof on the same bad
 copies, against the revision's synthesis. Both ended INCONCLUSIVE (49 s for A,
