@@ -394,6 +394,11 @@ Control and status
      - 15:8 ``rejects``
      - RO
      - requests that found no slice, saturating, cleared by the read
+   * -
+     -
+     -
+     -
+     - the read clears both fields in the cycle whose values it returns, so that each commit and each reject is reported by exactly one read
 
 Receiver
 ~~~~~~~~

@@ -292,14 +292,16 @@ module config_registers
     end
   end
 
-  // Pulse the allocator statistics clear and the sweep start
+  // Clear the allocator statistics in the cycle whose values the read
+  // captures, so that every result is in exactly one read
+  assign alloc_stat_clear = read_strobe && (offset == ADDR_ALLOC_STAT);
+
+  // Pulse the sweep start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      alloc_stat_clear <= 1'b0;
-      sweep_start      <= 1'b0;
+      sweep_start <= 1'b0;
     end else begin
-      alloc_stat_clear <= read_strobe && (offset == ADDR_ALLOC_STAT);
-      sweep_start      <= write_strobe && (offset == ADDR_SWEEP) && access_wdata[0];
+      sweep_start <= write_strobe && (offset == ADDR_SWEEP) && access_wdata[0];
     end
   end
 

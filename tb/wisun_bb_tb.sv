@@ -3029,6 +3029,117 @@ module wisun_bb_tb;
       fail($sformatf("no slice listens on %s after the schedule restart", chan_str(channel[9:8], channel[7:0])));
   endtask
 
+  // Plan 0 with 32 channels, which sends every hash to channel 20
+  task automatic alloc_plan();
+    plans[0].allowed = 1;
+    plans[0].list_base = 300;
+    plan_mask[0] = '0;
+    for (int c = 0; c < 32; c++) plan_mask[0][c] = 1;
+    list_mem[300] = 8'd20;
+    set_plan_enable(0, 0);
+    wait_us(1);
+    write_plan_memories(0);
+    plans[0].enable = 1;
+    write_plan(0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: alloc_stat
+
+  // Every reject is reported by exactly one read of ALLOC_STAT (Control and status). Frames hold all four
+  // slices, and a burst of CCA requests to a fifth channel meets no free slice and none that may be
+  // preempted, so that each ends NO_SLICE, one result every few tens of cycles. The host reads ALLOC_STAT
+  // back to back meanwhile, in random phase, and the rejects of all reads must add up to the burst.
+  localparam int ALLOC_STAT_BURST = 1500;
+
+  task automatic run_alloc_stat();
+    byte unsigned psdu[$];
+    bit [31:0]    d;
+    bit [31:0]    status0;
+    bit [31:0]    status1;
+    rf_frame      frames[4];
+    longint       tlast_cycle;
+    bit           aborted;
+    bit           burst_done;
+    int           reads;
+    int           reported;
+    int           nonzero;
+
+    bring_up(0, 0);
+
+    // Plan 0 with 32 channels, and no schedule enabled
+    alloc_plan();
+    reg_write(A_SCHED_CTRL, 32'd0);
+
+    // A CCA on each of channels 3, 5, 7 and 9 takes a slice while a 300 kb/s frame of 160 to 280 bytes is
+    // on the air there, and the slice goes on receiving it after the CCA result
+    reg_write(A_CCA_CTRL, 32'd100);
+    settle_us = 5;
+    reg_write(A_SETTLE, 32'd5);
+    cca_window_us = 160;
+    reg_write(A_CCA_WINDOW, 32'(cca_window_us));
+    for (int j = 0; j < 4; j++) begin
+      random_psdu(psdu, 160 + 40 * j);
+      frames[j] = rf_send(0, 8'(3 + 2 * j), 4, 32, psdu, 1);
+      wait_us(20);
+      cca_async(tx_explicit(0, 8'(3 + 2 * j), 0), TX_BUSY);
+      while (frames[j].pos < frames[j].sfd_end_bit + 4) @(posedge clk_bb);
+    end
+    for (int j = 0; j < 4; j++) begin
+      read_slice(j, d);
+      note($sformatf("slice %0d: channel %s, uses %03b, receiving %0d", j, chan_str(d[9:8], d[7:0]),
+                     d[12:10], d[13]));
+      if (!d[13]) fail($sformatf("slice %0d does not receive before the burst", j));
+    end
+    foreach (frames[j])
+      if (frames[j].done) fail($sformatf("frame on channel %0d ended before the burst", frames[j].number));
+
+    // The burst, with ALLOC_STAT read back to back beside it
+    reg_read(A_TX_STATUS, status0);
+    reg_read(A_ALLOC_STAT, d);
+    reads = 0;
+    reported = 0;
+    nonzero = 0;
+    burst_done = 0;
+    fork
+      begin
+        for (int i = 0; i < ALLOC_STAT_BURST; i++) begin
+          random_psdu(psdu, 1);
+          axis_send(tx_header(tx_explicit(0, 8'd11, 0)), psdu, -1, tlast_cycle, aborted);
+          if (aborted) fail($sformatf("request %0d of the burst aborted", i));
+        end
+        burst_done = 1;
+      end
+      while (!burst_done) begin
+        wait_ring($urandom_range(0, 3));
+        reg_read(A_ALLOC_STAT, d);
+        reads++;
+        reported += int'(d[15:8]);
+        if (d[15:8] != 0) nonzero++;
+        if (d[15:8] == 8'hFF) fail("ALLOC_STAT.rejects saturated between two reads");
+      end
+    join
+
+    // The last result, and the read after the burst
+    do begin
+      reg_read(A_STATUS, d);
+    end while (d[1]);
+    reg_read(A_ALLOC_STAT, d);
+    reads++;
+    reported += int'(d[15:8]);
+    reg_read(A_TX_STATUS, status1);
+    note($sformatf("%0d rejects in %0d reads of ALLOC_STAT (%0d not 0), for %0d requests", reported, reads,
+                   nonzero, ALLOC_STAT_BURST));
+    if (status1[3:0] != 4'(TX_NO_SLICE))
+      fail($sformatf("TX_STATUS.code %0d after the burst, expected NO_SLICE", status1[3:0]));
+    if (status1[31:16] != status0[31:16] + 16'(ALLOC_STAT_BURST))
+      fail($sformatf("TX_STATUS.count went from %0d to %0d over %0d requests", status0[31:16], status1[31:16],
+                     ALLOC_STAT_BURST));
+    if (reported != ALLOC_STAT_BURST)
+      fail($sformatf("the reads of ALLOC_STAT report %0d rejects, expected %0d", reported, ALLOC_STAT_BURST));
+    if (reads < 100) fail($sformatf("only %0d reads of ALLOC_STAT met the burst", reads));
+  endtask
+
   task automatic run_alloc();
     byte unsigned psdu[$];
     bit [31:0]    d;
@@ -3044,18 +3155,7 @@ module wisun_bb_tb;
     plan_t        next_plan;
 
     bring_up(0, 0);
-
-    // Plan 0 sends every hash to channel 20
-    plans[0].allowed = 1;
-    plans[0].list_base = 300;
-    plan_mask[0] = '0;
-    for (int c = 0; c < 32; c++) plan_mask[0][c] = 1;
-    list_mem[300] = 8'd20;
-    set_plan_enable(0, 0);
-    wait_us(1);
-    write_plan_memories(0);
-    plans[0].enable = 1;
-    write_plan(0);
+    alloc_plan();
     reg_write(A_UC_SCHED, {22'd0, 2'd0, 8'd1});
     reg_write(A_SCHED_CTRL, 32'd1);
     for (int i = 0; i < 1500; i++) begin
@@ -3307,6 +3407,7 @@ module wisun_bb_tb;
       "tx":         run_tx();
       "sweep":      run_sweep_test();
       "rxlong":     run_rxlong();
+      "alloc_stat": run_alloc_stat();
       "reset_bb":   run_reset(1, 0);
       "reset_ring": run_reset(0, 1);
       "reset_both": run_reset(1, 1);

@@ -296,9 +296,22 @@ module ring_tb;
   int tx_lead_writes = 0;
   int abandoned_accesses = 0;
 
+  // The statistics walk: the counters change in every cycle, and the values of the cycle in which the clear
+  // is high are kept, which the read must return
+  logic        stat_walk = 1'b0;
+  logic [9:0]  stat_at_clear;
+
+  always @(posedge clk_bb) begin
+    if (stat_walk) begin
+      alloc_rejects       <= alloc_rejects + 8'd1;
+      alloc_commit_cycles <= alloc_commit_cycles + 2'd1;
+    end
+  end
+
   always @(posedge clk_bb) begin
     if (alloc_stat_clear) begin
       stat_clears++;
+      stat_at_clear = {alloc_rejects, alloc_commit_cycles};
     end
     if (sweep_start) begin
       sweep_starts++;
@@ -913,6 +926,20 @@ module ring_tb;
     if (stat_clears != 1) begin
       fail($sformatf("%0d alloc_stat_clear pulses for one read", stat_clears));
     end
+    // The clear must act in the cycle whose values the read returns, so that each count is in one read
+    stat_walk = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      stat_clears = 0;
+      reg_read(16'h010D, data, ST_OK);
+      if (stat_clears != 1) begin
+        fail($sformatf("%0d alloc_stat_clear pulses for one read", stat_clears));
+      end else if ({data[15:8], data[1:0]} != stat_at_clear) begin
+        fail($sformatf("ALLOC_STAT read rejects %0d and commit_cycles %0d, the clear came at %0d and %0d",
+                       data[15:8], data[1:0], stat_at_clear[9:2], stat_at_clear[1:0]));
+      end
+      repeat (i % 4) @(posedge clk_ring);
+    end
+    stat_walk = 1'b0;
     sweep_starts = 0;
     reg_write(16'h0190, 32'h0000_0001, ST_OK);
     reg_write(16'h0190, 32'h0000_0000, ST_OK);
