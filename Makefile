@@ -166,7 +166,8 @@ check-stage-bad: $(B)/scan_stitch.odb flow/check_stage.tcl tests/cases/bad_const
 	@grep -q '^FAIL check_setup -no_output_delay' $(B)/check_bad.log
 
 # Through scan stitching, with the checks and the equivalence run
-ci-flow: check-stage check-stage-bad check-floorplan check-floorplan-bad equiv
+ci-flow: check-stage check-stage-bad check-floorplan check-floorplan-bad equiv check-reset-capture-scan \
+  check-reset-capture-scan-bad
 
 clean:
 	rm -rf $(B)

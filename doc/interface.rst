@@ -271,12 +271,12 @@ Ring node
      - ``RING_STATUS``
      - 0 ``bb_reset_seen``
      - W1C
-     - set by every ``clk_bb`` reset and by a ``clk_ring`` reset (a ``clk_bb`` reset during it cannot be seen), cleared by writing 1
+     - set with ``bb_in_reset`` by every ``clk_bb`` reset, and by a ``clk_ring`` reset (a ``clk_bb`` reset during it cannot be seen), cleared by writing 1
    * -
      -
      - 1 ``bb_in_reset``
      - RO
-     - the ``clk_bb`` domain is in reset now
+     - the ``clk_bb`` domain is in reset, through a two-stage synchronizer of ``clk_ring``: set at the second or third ``clk_ring`` edge after ``rst_bb_n`` falls, cleared at the fourth or fifth after it rises
 
 Control and status
 ~~~~~~~~~~~~~~~~~~

@@ -87,7 +87,12 @@ bounded in the constraints to one period of the faster clock.
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its clock, bypassed in test mode. The ring domain also sees
 ``rst_bb_n`` through a synchronizer of its own, so that it can answer ring
-accesses with ``BB_RESET`` and set ``RING_STATUS.bb_reset_seen``.
+accesses with ``BB_RESET`` and set ``RING_STATUS.bb_reset_seen``. That view
+is asserted asynchronously too, so the ring bridge and the ring node each take
+it through a two-stage synchronizer of their own before any logic decides on
+it, and nothing else samples a reset synchronizer's output but reset pins
+(``make check-reset-capture``, which sign-off's crossing check does not
+replace: it ends a reset at the synchronizers' clear pins).
 
 The minimum low time of either reset is 8 ``clk_ring`` cycles (400 ns). The
 ring side takes at most 3 ``clk_ring`` cycles to see a ``clk_bb`` reset

@@ -90,8 +90,33 @@ check-eco-spares-bad: $(B)/final.odb flow/check_eco_room.tcl tests/cases/eco_spa
 	  grep -E '^(PASS|FAIL|check:)' $(B)/check_eco_spares_bad.log; grep -q '^check: .* 1 failed' $(B)/check_eco_spares_bad.log \
 	  && grep -q '^FAIL free spares within 250 um of u_cca_decision' $(B)/check_eco_spares_bad.log
 
+# The outputs of the reset synchronizers are asserted asynchronously. They may reach reset pins, their own
+# chain, scan data pins and the first stages of the listed synchronizers, and no other flip-flop or macro pin.
+# The bad case moves the loads of the ring node's synchronizer of the baseband reset onto its input.
+RESET_CAPTURE_ARGS := $(foreach l,$(CELL_LIB) $(SRAM_LIBS),--liberty $(l)) \
+  --source u_reset_sync_bb. --source u_reset_sync_ring. --source u_reset_sync_bb_ring. \
+  --allow 'u_ring_bridge.u_sync_alive.stage1*' --allow 'u_ring_node.u_sync_alive.stage1*'
+
+# $(1) target, $(2) netlist
+define reset_capture_rules
+.PHONY: $(1) $(1)-bad
+$(1): $(2) scripts/check_reset_capture.py
+	python3 scripts/check_reset_capture.py --netlist $(2) $$(RESET_CAPTURE_ARGS)
+
+$(1)-bad: $(2) scripts/check_reset_capture.py
+	python3 scripts/check_reset_capture.py --netlist $(2) $$(RESET_CAPTURE_ARGS) \
+	  --plant-bypass u_ring_node.u_sync_alive --write $$(basename $(2))_bad_capture.v
+	python3 scripts/check_reset_capture.py --netlist $$(basename $(2))_bad_capture.v $$(RESET_CAPTURE_ARGS) \
+	  > $$(basename $(2))_bad_capture.txt; test $$$$? -eq 1
+	grep -q '^check_reset_capture: .* reaches u_ring_node.bb_reset_seen' $$(basename $(2))_bad_capture.txt
+	grep '^check_reset_capture: FAIL' $$(basename $(2))_bad_capture.txt
+endef
+$(eval $(call reset_capture_rules,check-reset-capture,$(B)/final.v))
+$(eval $(call reset_capture_rules,check-reset-capture-scan,$(B)/scan.v))
+
 own-checks: check-final check-gds-layers check-gds-layers-bad check-eco-room check-eco-room-bad \
-  $$(if $$(filter 1,$$(BASE_SPARES)),check-eco-spares-bad) scan-shift scan-shift-bad reset-x reset-x-bad
+  $$(if $$(filter 1,$$(BASE_SPARES)),check-eco-spares-bad) scan-shift scan-shift-bad reset-x reset-x-bad \
+  check-reset-capture check-reset-capture-bad
 
 # Full sign-off runs of the base and both revisions, side by side on their own cores, after the project's
 # own checks of each

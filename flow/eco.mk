@@ -264,7 +264,7 @@ $(1)-frozen-list: $(BUILD)/$(1)/final.odb scripts/eco_except.py
 	python3 scripts/eco_except.py --check $(ECO_SIGNOFF_$(1)) $(BUILD)/$(1)$(if $(ECO_EXCEPT_$(1)), $(ECO_EXCEPT_$(1)))
 
 $(1)-own-checks: $(1)-diff-bad $(1)-frozen-list $(1)-check-final $(1)-check-gds-layers $(1)-check-eco-room $(1)-scan-shift $(1)-reset-x $(1)-equiv $(1)-equiv-bad \
-  $(1)-equiv-cell-bad $(ECO_CHECKS_$(1))
+  $(1)-equiv-cell-bad $(1)-check-reset-capture $(ECO_CHECKS_$(1))
 
 # Hand-off views of the revision, each corner in a session of its own
 $(BUILD)/$(1)/views/$(DESIGN)_%.lib: private B := $(BUILD)/$(1)
@@ -291,6 +291,7 @@ $(1)-views: $(BUILD)/$(1)/views/$(DESIGN)_slow.lib $(BUILD)/$(1)/views/$(DESIGN)
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_rules,$(revision))))
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call reset_capture_rules,$(revision)-check-reset-capture,$(BUILD)/$(revision)/final.v)))
 
 # See the metal-only change stop where no spare lies within reach, and where a cell of the start moved
 ifeq ($(ECO_B_METAL),1)

@@ -131,21 +131,31 @@ module ring_node (
   end
 
   // Local registers
+  // The baseband reset reaches this domain with an asynchronous assertion,
+  // so the status reads it through a synchronizer of its own.
+  logic        bb_alive_seen_n;
   logic        bb_reset_seen;
   logic        local_access;
   logic        local_mapped;
   logic [31:0] local_data;
 
+  sync_cell u_sync_alive (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (bb_alive_n),
+    .q     (bb_alive_seen_n)
+  );
+
   assign local_access = (state == NODE_ACCESS) && !is_remote;
   assign local_mapped = (req_addr == ADDR_RING_ID) || (req_addr == ADDR_RING_STATUS);
-  assign local_data   = (req_addr == ADDR_RING_ID) ? RING_ID_VALUE : {30'd0, !bb_alive_n, bb_reset_seen};
+  assign local_data   = (req_addr == ADDR_RING_ID) ? RING_ID_VALUE : {30'd0, !bb_alive_seen_n, bb_reset_seen};
 
   // Reset the sticky bit to 1, because a baseband reset that ends while
   // the node is held in reset cannot be seen here.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bb_reset_seen <= 1'b1;
-    end else if (!bb_alive_n) begin
+    end else if (!bb_alive_seen_n) begin
       bb_reset_seen <= 1'b1;
     end else if (local_access && req_write && (req_addr == ADDR_RING_STATUS) && req_wdata[0]) begin
       bb_reset_seen <= 1'b0;

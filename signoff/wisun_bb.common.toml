@@ -150,13 +150,15 @@ reason = "response held in clk_bb registers while the acknowledge is up, and tak
 scheme = "reset"
 modes = ["func"]
 from = ["rst_bb_n"]
-reason = "asserted asynchronously, released through u_reset_sync_bb in clk_bb and u_reset_sync_bb_ring in clk_ring"
+to = ["u_reset_sync_bb.stage*", "u_reset_sync_bb_ring.stage*"]
+reason = "the clear of the two-stage reset synchronizers u_reset_sync_bb in clk_bb and u_reset_sync_bb_ring in clk_ring, asserted asynchronously and released through the chain; the outputs reach only reset pins and synchronizers (own check check-reset-capture)"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_ring_n"]
-reason = "asserted asynchronously, released through u_reset_sync_ring in clk_ring"
+to = ["u_reset_sync_ring.stage*"]
+reason = "the clear of the two-stage reset synchronizer u_reset_sync_ring in clk_ring, asserted asynchronously and released through the chain; its output reaches only reset pins (own check check-reset-capture)"
 
 [[crossing]]
 scheme = "static"
