@@ -192,9 +192,11 @@ for revisions A and B from the specification.
      - model's random checks of both statements, allowance check on both
        ECO databases (ECO sign-off run)
    * - E5
-     - With ``SETTLE`` and ``CCA_WINDOW`` at 0 the window is empty, but a
-       report on the old channel in C - 1 or C reached the busy flag, and a
-       record could outlive its CCA flag.
+     - With ``SETTLE`` and ``CCA_WINDOW`` at 0, T comes on the first
+       microsecond tick of the time base after the load, 2 to 121 cycles
+       after C, so the window C + 1 to T - 1 is never empty. A report on the
+       old channel in C - 1 or C reached the busy flag, and a record could
+       outlive its CCA flag.
      - moderate
      - ``busy = cmp & (~carrier_sense | (cca_flag & seen))``. Nothing of
        cycle C or before counts.

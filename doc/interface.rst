@@ -125,8 +125,8 @@ each output follows the table below.
      - the word of the last load (0 before the first)
    * - ``dac_i``, ``dac_q``
      - ``dac_valid``
-     - the last sample, until four cycles after the last sample of a frame,
-       and then 0 until the next frame
+     - the last sample, and 0 from the fourth cycle after it until the next
+       frame
    * - ``rx_axis_tdata``, ``rx_axis_tkeep``, ``rx_axis_tlast``,
        ``rx_axis_tid``
      - ``rx_axis_tvalid``
@@ -134,8 +134,9 @@ each output follows the table below.
    * - ``ring_out_data``
      - ``ring_out_valid``
      - the byte that ``ring_in_data`` carried two ``clk_ring`` cycles before,
-       except in the cycle after the hop count 0 of a request that the node
-       takes, which carries 0xFF
+       except in the cycle in which the hop count 0 of a request that the node
+       takes would have been forwarded, two ``clk_ring`` cycles after it was
+       on ``ring_in_data``, which carries 0xFF
    * - ``scan_out``
      - ``scan_en``
      - no defined value in functional mode, since the chains are stitched
@@ -180,6 +181,11 @@ is void. After the release the hop engine walks the neighbor table and clears
 every valid flag, one record a cycle (512 cycles). ``STATUS.ready`` then rises,
 and only then does ``tx_axis_tready`` rise and do table accesses complete. A
 register access that does not touch the tables completes during the walk. The
+ring side sees the release through two synchronizers of ``clk_ring`` in turn:
+an access to a ``clk_bb`` register whose last byte is sampled at the first
+``clk_ring`` edge after ``rst_bb_n`` rises, or earlier, ends with
+``BB_RESET``, one sampled at the third edge or later is done, and one sampled
+at the second edge ends either way, as the synchronizers resolve. The
 sticky bit ``RING_STATUS.bb_reset_seen`` in the ``clk_ring`` domain is set by
 every ``clk_bb`` reset and tells the host to rewrite the neighbor table.
 
@@ -211,7 +217,7 @@ at least one cycle.
      - hop count, unchanged (0)
    * - 1
      - command: bit 0 write, bit 7 = 0
-     - bit 0 as received, bits 6 to 4 status, bit 7 = 1
+     - bit 0 as received, bits 3 to 1 are 0, bits 6 to 4 status, bit 7 = 1
    * - 2, 3
      - register address, most significant byte first
      - as received
@@ -224,9 +230,10 @@ with the hop count decreased by one, one ``clk_ring`` cycle after it arrives.
 A request with hop count 0 is taken by the node: nothing is forwarded, the
 access is performed, and the node then sends the 8-byte response. The host
 keeps one request on the ring at a time and waits for its response before it
-sends the next. The response to a ``clk_bb`` register comes within 40
-``clk_ring`` cycles (2 us) after the request's last byte, or within 160 cycles
-(8 us) for a table access while a sweep or the reset walk runs.
+sends the next. The first byte of the response to a ``clk_bb`` register
+comes within 40 ``clk_ring`` cycles (2 us) after the request's last byte, or
+within 160 cycles (8 us) for a table access while a sweep or the reset walk
+runs, and its 8 bytes follow on consecutive cycles.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +250,8 @@ sends the next. The response to a ``clk_bb`` register comes within 40
    * - 2
      - ``UNMAPPED``
      - no register at that address, nothing was done
+
+A write to an RO register ends ``OK`` and changes nothing.
 
 Registers
 ---------
@@ -323,7 +332,7 @@ Control and status
      -
      - 1 ``bc_enable``
      - RW
-     - listen on the node's own broadcast schedule
+     - listen on the node's own broadcast schedule. Clearing ``uc_enable`` stops the unicast results, and the slice keeps its unicast flag and channel until the next unicast result. Clearing ``bc_enable`` ends the broadcast dwell at once.
    * - 0x0104
      - ``OWN_EUI_HI``
      - 31:0
@@ -368,7 +377,7 @@ Control and status
      - ``SLOTS``
      - 15:0 ``uc_slot``, 31:16 ``bc_slot``
      - RO
-     - own slot numbers now
+     - own slot numbers now; each counts from 0 at the enable of its schedule, whose first listen starts then, and holds while the schedule is disabled
    * - 0x010A
      - ``TX_LEAD``
      - 15:0
@@ -378,17 +387,17 @@ Control and status
      - ``SETTLE``
      - 15:0
      - RW
-     - us from the retune of a slice to the start of its CCA window
+     - us from the retune of a slice to the start of its CCA window; also the wait from ``synth_load`` to the first sample of a ``no_cca`` transmit (see Transmit)
    * - 0x010C
      - ``TX_STATUS``
      - 3:0 ``code``, 31:16 ``count``
      - RO
-     - outcome of the last transmit request and the number of requests
+     - outcome of the last transmit request and the number of requests, modulo 2^16
    * - 0x010D
      - ``ALLOC_STAT``
      - 1:0 ``commit_cycles``
      - RO
-     - most cycles from a hop result at the allocator to its commit, since the last read
+     - most cycles from a hop result at the allocator to its commit, since the last read; 0 when no result was committed since the last read
    * -
      -
      - 15:8 ``rejects``
@@ -420,7 +429,7 @@ Receiver
      -
      - 15:8 ``preamble_bits``
      - RW
-     - alternating bits that make a preamble, 8 to 64
+     - alternating bits that make a preamble, 8 to 64; another value is not allowed. Write ``RX_MODE`` and ``SFD`` before you enable a schedule or send a frame with CCA.
    * -
      -
      - 31:16 ``sfd_timeout``
@@ -450,12 +459,12 @@ Receiver
      - ``CCA_WINDOW``
      - 15:0
      - RW
-     - us of energy measurement after ``SETTLE`` before the CCA result is taken
+     - us of energy measurement after ``SETTLE`` before the CCA result is taken. The CCA takes the last whole block of the energy average, which restarts at the retune. ``CCA_WINDOW`` must be at least two blocks (2^window decimated samples, ten a symbol), or the figure may come from the settling time or be 0.
    * - 0x0118 + k
      - ``SLICE_STATE`` k
      - 9:0 ``channel``, 12:10 ``uses``, 13 ``receiving``, 14 ``held``, 23:16 ``drops``
      - RO
-     - slice k's channel (plan in 9:8), its uses (unicast, broadcast, CCA), a frame in progress, its preamble hold (revisions A and B, 0 in the base), dropped frames
+     - slice k's channel (plan in 9:8), its uses (bit 10 unicast, bit 11 broadcast, bit 12 CCA), a frame in progress, its preamble hold (revisions A and B, 0 in the base), dropped frames (saturating at 255, cleared by ``rst_bb_n``)
 
 Transmitter
 ~~~~~~~~~~~
@@ -472,12 +481,12 @@ Transmitter
      - ``TX_MODE``
      - 7:0 ``preamble_bytes``
      - RW
-     - bytes of 0x55 before the SFD, 4 to 255
+     - bytes of 0x55 before the SFD, 4 to 255; each byte is sent least significant bit first, so the preamble starts with 1
    * -
      -
      - 31:16 ``deviation``
      - RW
-     - frequency deviation as a phase step per sample, 2^16 = a full turn
+     - frequency deviation as a phase step per sample, 2^16 = a full turn; the output phase resolves 1/1024 turn
 
 Channel plans
 ~~~~~~~~~~~~~
@@ -742,7 +751,11 @@ a timeout the slice searches again without clearing its count of alternating
 bits, so a new preamble can be detected one bit later. With ``sfd_timeout`` at
 0 the search ends at the first bit after the preamble is detected, and a frame
 is found only when its SFD ends on that bit. During a long preamble the slice
-then detects the preamble again in every other bit.
+then detects the preamble again in every other bit. A frame whose preamble
+begins while an SFD search runs may be lost, because the timeout runs on from
+the earlier break and the symbol timing keeps tracking the earlier signal until
+the search ends. Choose ``sfd_timeout`` shorter than the gap that you need after
+a frame with another SFD.
 
 Each received frame goes out on rx_axis as one packet with ``tid`` = slice
 index:
@@ -876,6 +889,8 @@ full table leave on 512 consecutive cycles.
      - 9:0
      - number of result beats, 0 to 512
 
+Bits not listed are 0, and every beat's ``tkeep`` is 0xF.
+
 Transmit
 --------
 
@@ -887,30 +902,40 @@ A frame on tx_axis is a header beat followed by the PSDU, 1 to 2047 bytes.
    * - bits
      - field
    * - 1:0
-     - channel source: 0 = neighbor's unicast schedule, 1 = own broadcast schedule, 2 = explicit channel
+     - channel source: 0 = neighbor's unicast schedule, 1 = own broadcast schedule, 2 = explicit channel. Source 3 is reserved.
    * - 2
      - ``no_cca``: skip the clear-channel assessment (acknowledgements)
    * - 3
-     - ``gfsk``: Gaussian filter on (2-GFSK, BT = 0.5) or off (2-FSK)
+     - ``gfsk``: Gaussian filter on (2-GFSK, BT = 0.5) or off (2-FSK); the Gaussian pulse spans three bits, and the first bit is taken as repeated before the frame and the last after it
    * - 6:4
      - rate, as ``RX_MODE.rate``
    * - 7
      - ``fcs32``: the PHR's FCS type bit
    * - 17:8
-     - explicit channel (plan in 17:16)
+     - explicit channel (plan in 17:16), which must be below the plan's count
    * - 26:18
      - neighbor index
+   * - 31:27
+     - must be 0
 
-``tx_axis_tready`` is high while no frame is held. After ``tlast`` the block
-holds the frame and asks the hop engine for the channel. It loads the
-synthesizer, and unless ``no_cca`` is set it has a slice tuned to the channel
-as CCA. After ``SETTLE`` and then ``CCA_WINDOW`` us it takes the slice's energy:
-above ``CCA_CTRL.threshold`` the channel is busy and the frame is discarded.
+``tx_axis_tready`` is high while no frame is held. It falls in the second
+cycle after the ``tlast`` beat and rises when the frame is released (at once
+for ``LENGTH``). A beat taken in the cycle after ``tlast`` starts the next
+frame. After ``tlast`` the block holds the frame and asks the hop engine for
+the channel. A frame refused with ``LENGTH`` makes no hop request and no
+``synth_load``. The block loads the synthesizer, and unless ``no_cca`` is set
+it has a slice tuned to the channel as CCA. It takes the slice's energy on the
+first microsecond tick of the time base after ``SETTLE`` and then
+``CCA_WINDOW`` us from the load, 2 to 121 cycles after the load when both are
+0: above ``CCA_CTRL.threshold`` the channel is busy and the frame is discarded.
 Otherwise the modulator sends ``TX_MODE.preamble_bytes`` of 0x55, the SFD
 register's value, the PHR (FCS type in bit 12, length in bits 10 to 0) and the PSDU, at 4 cycles a
-sample on ``dac_i`` and ``dac_q``. A neighbor's unicast slot is taken at
-``now + TX_LEAD``, so the host sets ``TX_LEAD`` to the expected time to the
-first transmitted sample.
+sample on ``dac_i`` and ``dac_q``. ``SETTLE`` is also the wait from
+``synth_load`` to the first sample of a ``no_cca`` transmit. The first sample
+leaves 120 W + 14 to 120 W + 133 cycles after ``synth_load``, where W is
+``SETTLE`` in us, plus ``CCA_WINDOW`` unless ``no_cca`` is set. A neighbor's
+unicast slot is taken at ``now + TX_LEAD``, so the host sets ``TX_LEAD`` to the
+expected time to the first transmitted sample.
 
 .. list-table::
    :header-rows: 1
@@ -1091,8 +1116,9 @@ a write to it is ignored.
 
 Let C be the cycle in which the allocator commits the transmit's CCA result
 to slice k, which is the cycle of ``synth_load``, and T the cycle in which the
-transmit takes the CCA result, ``SETTLE`` and then ``CCA_WINDOW`` us later
-(see Transmit). In either setting the decision in cycle T uses the energy, the
+transmit takes the CCA result, on the first microsecond tick of the time base
+after ``SETTLE`` and then ``CCA_WINDOW`` us from the load, 2 to 121 cycles
+after C when both are 0 (see Transmit). In either setting the decision in cycle T uses the energy, the
 threshold and ``carrier_sense`` of cycle T - 1.
 
 A carrier is a cycle of the window in which the slice reports a preamble (as
@@ -1104,8 +1130,7 @@ sees only the channel under assessment. Cycle C + 1 is left out when the commit
 retuned the slice, since the slice still reports its old channel in that cycle.
 When the CCA reuses a slice that already listens on the channel, nothing is
 retuned, and cycle C + 1 counts like the others. A report in cycle C or before
-never counts, also when ``SETTLE`` and ``CCA_WINDOW`` are 0 and the window is
-empty.
+never counts.
 
 A slice that holds the CCA flag is never retuned, so no retune falls inside the
 window and every carrier in it was seen on the assessed channel. The record of
@@ -1129,7 +1154,7 @@ leaves both.
      - clear
    * - a report only in cycle C + 1, after a retune by the commit
      - not counted
-   * - a report in cycle C or before, the window empty
+   * - a report that ends in cycle C or before
      - not counted
    * - a report that starts in cycle T
      - not counted
