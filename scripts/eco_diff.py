@@ -342,19 +342,36 @@ def cone_nets(netlist, net, limit=RESUB_CONE_LIMIT):
     return order
 
 
-def resubstitute(change, copier, target, old, label):
+def resubstitute(change, copier, target, old, label, old_inverted=False):
     """A reference for a net of the changed netlist (target) made from the base net that the endpoint reads now
-    (old) and at most two nets of the target's cone, by one gate, when that is cheaper than copying the cone;
-    each candidate is proved by z3 before it is taken"""
+    (old, or its complement where old_inverted) and at most two nets of the target's cone, by one gate, when that
+    is cheaper than copying the cone; each candidate is proved by z3 before it is taken"""
     source, base = copier.source, change.base
     f_new = source.value(target)
-    f_old = base.value(old)
+    f_old = ~base.value(old) if old_inverted else base.value(old)
+    # The complement of the old net costs an inverter, unless the base has a net of that function
+    extra = 1 if old_inverted else 0
+
+    def old_reference():
+        ref = change.reference_base(old)
+        if not old_inverted:
+            return ref
+        # A new inverter on the old net, since a base net that only the vectors find equal to its complement
+        # could be another function
+        out = ['new', change.new_net()]
+        change.add_cell(f'{change.tag}_resub_{len(change.cells)}_old', change.inverter, False, {'A': ref, 'Y': out})
+        return out
+
+    def old_term_of(smt):
+        term = smt.term(base, 'b', old)
+        return f'(not {term})' if old_inverted else term
+
     diff = f_new ^ f_old
     if not diff.any():
         # Equal on every vector, which a rare condition such as a write select can fake
         smt = Smt()
-        if smt.prove(smt.term(base, 'b', old), smt.term(source, 'c', target)):
-            return change.reference_base(old), 0
+        if smt.prove(old_term_of(smt), smt.term(source, 'c', target)):
+            return old_reference(), 0
         print(f'eco diff: {label}: equal to the net it reads now on the vectors but not in z3')
 
     # Gates that a copy of each net's cone would add
@@ -449,6 +466,7 @@ def resubstitute(change, copier, target, old, label):
             used = operand_gates(data).union(*[operand_gates(i) for i in select])
             cost = len(used) + sum(i >= len(nets) for i in select) + (data >= len(nets)) + len(select)
             candidates.append((cost, 'mux', [operand(i) for i in select] + [operand(data)]))
+    candidates = [(c[0] + extra,) + tuple(c[1:]) for c in candidates]
     candidates.sort(key=lambda c: (c[0], c[1], [tuple(map(int, x)) for x in c[2]]))
     candidates = [c for c in candidates if c[0] < full_cost]
     if not candidates:
@@ -456,7 +474,7 @@ def resubstitute(change, copier, target, old, label):
 
     smt = Smt()
     new_term = smt.term(source, 'c', target)
-    old_term = smt.term(base, 'b', old)
+    old_term = old_term_of(smt)
     for candidate in candidates[:RESUB_TRIES]:
         cost, form, operands = candidate[:3]
         terms = []
@@ -476,7 +494,7 @@ def resubstitute(change, copier, target, old, label):
         for index, inverted in operands:
             ref = copier.reference(nets[index])
             refs.append(change.complement(ref) if inverted else ref)
-        old_ref = change.reference_base(old)
+        old_ref = old_reference()
         out = ['new', change.new_net()]
         number = len(change.cells)
         if form == 'mux':
@@ -636,11 +654,26 @@ class Copier:
                 ref = change.reference_base(base_net)
                 if inverted:
                     ref = change.complement(ref)
+            elif self.reuse and cell_kind(cell) in BUFFER_KINDS:
+                # A buffer of the synthesis passes its input; the layout buffers where its wires need it
+                ref = self.reference(connections['A'])
+            elif self.reuse and cell_kind(cell) in INVERTER_KINDS and self.inverter_input(connections['A']):
+                # Two inverters in a row pass the first one's input
+                ref = self.reference(self.inverter_input(connections['A']))
             else:
                 self.copy(name)
                 return self.refs[net]
         self.refs[net] = ref
         return ref
+
+    def inverter_input(self, net):
+        """The input of the inverter of the source that drives a net, or None"""
+        if net not in self.source.driver:
+            return None
+        cell, connections, sequential = self.source.instances[self.source.driver[net][0]]
+        if sequential or cell_kind(cell) not in INVERTER_KINDS:
+            return None
+        return connections.get('A')
 
     def copy(self, name):
         change, source = self.change, self.source
@@ -772,7 +805,9 @@ def main():
             if keys != wanted:
                 raise SystemExit(f'eco diff: the registers of the {label} point netlist differ from its design')
         point_copier = Copier(change, points_new, base_registers, set(added), label='the new point netlist')
-        rewired = 0
+
+        # The base's nets of each point's old function, proved by z3
+        points = []
         for old_net, new_net in read_points(args.points, points_old, points_new):
             words = points_old.value(old_net)
             if not matchable(words):
@@ -788,28 +823,57 @@ def main():
             if not same and not inverse:
                 print(f'eco diff: point {old_net}: no net of the base has its old function; left')
                 continue
-            count = len(change.cells)
-            ref = None
-            roots = [net for net in same if cell_kind(base.instances[base.driver[net][0]][0]) not in BUFFER_KINDS] \
-                if same and all(net in base.driver for net in same) else []
-            if roots:
-                ref, full = resubstitute(change, point_copier, new_net, roots[0], f'point {old_net}')
-            if ref is None:
-                ref = point_copier.reference(new_net)
-            cone = len(change.cells) - count
-            made = {entry['name'] for entry in change.cells[count:]}
             matches = {net: False for net in same}
             matches.update({net: True for net in inverse})
 
             # The loads of each net that old logic drives take the new function; buffers and inverters behind
             # such a net keep their trees
-            def follows(net):
+            def follows(net, matches=matches):
                 if net not in base.driver:
                     return False
                 cell, connections, sequential = base.instances[base.driver[net][0]]
                 return not sequential and cell_kind(cell) in BUFFER_KINDS + INVERTER_KINDS \
                     and connections.get('A') in matches
             roots = {net: inverted for net, inverted in matches.items() if not follows(net)}
+            points.append((old_net, new_net, same, inverse, roots))
+
+        # Every net that the rewiring of the points' loads alters: the nets of the old functions, whose loads
+        # move, and the combinational fan-out of those loads. A new cone that reused one of them could read a
+        # function that a later rewiring changes, or close a loop through the loads that it feeds.
+        altered = set()
+        work = []
+        for _, _, same, inverse, roots in points:
+            altered |= set(same) | set(inverse)
+            work.extend(owner for net in roots for owner, _ in base.loads.get(net, []))
+        while work:
+            owner = work.pop()
+            cell, connections, sequential = base.instances[owner]
+            if sequential:
+                continue
+            for pin, net in connections.items():
+                if base.is_output(cell, pin) and net not in altered:
+                    altered.add(net)
+                    work.extend(load for load, _ in base.loads.get(net, []))
+        print(f'eco diff: {len(altered)} nets of the base that the points alter, not reused by their cones')
+        banned_before = set(change.banned)
+        change.banned |= altered
+        change.index()
+
+        rewired = 0
+        for old_net, new_net, same, inverse, roots in points:
+            count = len(change.cells)
+            ref = None
+            # The new function may be built from the old one, read from a net that old logic drives: its loads
+            # move to the new function, but its driver stays. A buffer or inverter behind it moves with them.
+            first = [(net, inverted) for net, inverted in sorted(roots.items(), key=lambda item: item[1])
+                     if net in base.driver and cell_kind(base.instances[base.driver[net][0]][0]) not in BUFFER_KINDS]
+            if first:
+                ref, full = resubstitute(change, point_copier, new_net, first[0][0], f'point {old_net}',
+                                         old_inverted=first[0][1])
+            if ref is None:
+                ref = point_copier.reference(new_net)
+            cone = len(change.cells) - count
+            made = {entry['name'] for entry in change.cells[count:]}
             loads = 0
             for net, inverted in sorted(roots.items()):
                 for owner, pin in list(base.loads.get(net, [])):
@@ -822,6 +886,9 @@ def main():
                   f'and {len(inverse)} with its complement, {len(roots)} of them driven by old logic, {loads} loads '
                   f'connected again; {cone} cells for its new cone, {len(change.cells) - count - cone} inverters')
         print(f'eco diff: {len(change.cells)} cells for the points, {rewired} loads connected again')
+        # With every point in place the altered nets carry their final functions, which the endpoints' cones
+        # may reuse: those end at register pins and close no loop
+        change.banned = banned_before
         change.index()
 
     base_endpoints = base.endpoints()
