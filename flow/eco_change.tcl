@@ -27,9 +27,24 @@ close $listing
 global_connect
 
 # Mend the fanout, slew and capacitance that the new loads cost, then place the new cells in free rows with
-# every other cell held
+# every other cell held. Only the nets that the change touched are mended: every other net met its limits
+# with the routed base's parasitics, and the placement estimate here would take some of them for misses.
+set held_nets {}
+dict for {name terms} [net_signatures] {
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $terms} {
+    set net [[ord::get_db_block] findNet $name]
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+}
 estimate_parasitics -placement
 repair_design -max_utilization $max_utilization
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+puts "eco: [llength $held_nets] nets that the change did not touch held out of the repair"
 place_new_cells $places_before
 puts "eco: [count_moved $places_before] existing cells moved"
 
