@@ -102,12 +102,17 @@ foreach {room pattern reach offsets} $spare_rooms {
   }
 }
 
-# The reach of a place: that of the room whose nearest register lies within the room's reach, the smallest
-# if several do, else the core's
-proc reach_at {place} {
+# The reach of a cell: that of a room whose nearest register lies within the room's reach of the cell's place
+# and whose timing the cell takes part in, the smallest if several do, else the core's. A cell takes part in a
+# room's timing when a register of the change's fan-out from it, or a register that it reads directly,
+# belongs to the room; a room's reach is set by the slack of its own registers (doc/plan.rst, Reach).
+proc reach_at {place served} {
   set best [expr {$::eco_spare_reach_core * $::dbu}]
   set room core
   foreach {name pattern reach offsets} $::spare_rooms {
+    if {[lsearch -glob $served $pattern] < 0} {
+      continue
+    }
     set nearest inf
     foreach register [dict get $::room_registers $name] {
       set nearest [expr {min($nearest, [distance $register $place])}]
@@ -222,6 +227,74 @@ proc reference_places {ref near} {
 }
 
 # The cells that read each new net, and the existing places that the endpoints give it
+# The registers whose timing each cell of the change takes part in: the new flops and rewired pins in its
+# fan-out through the change, the cell itself if it is a flop, and the registers that it reads directly
+proc served_registers {cells rewires} {
+  set readers [dict create]
+  set outputs [dict create]
+  set flops [dict create]
+  foreach cell $cells {
+    lassign $cell name function sequential pins
+    dict set flops $name $sequential
+    dict set outputs $name {}
+    foreach {pin ref} $pins {
+      if {[lindex $ref 0] ne "new"} {
+        continue
+      }
+      if {$pin in {X Y Q}} {
+        dict lappend outputs $name [lindex $ref 1]
+      } else {
+        dict lappend readers [lindex $ref 1] $name
+      }
+    }
+  }
+  set owners [dict create]
+  foreach rewire $rewires {
+    lassign $rewire owner pin ref
+    if {[lindex $ref 0] eq "new"} {
+      dict lappend owners [lindex $ref 1] $owner
+    }
+  }
+  set result [dict create]
+  foreach cell $cells {
+    lassign $cell name function sequential pins
+    set ends [expr {$sequential ? [list $name] : {}}]
+    foreach {pin ref} $pins {
+      if {[lindex $ref 0] eq "net" && $pin ni {X Y Q}} {
+        set driver [lindex [split [lindex $ref 2] /] 0]
+        set inst [[ord::get_db_block] findInst $driver]
+        if {$inst ne "NULL" && [$inst findITerm D] ne "NULL"} {
+          lappend ends $driver
+        }
+      }
+    }
+    set seen [dict create]
+    set work [dict get $outputs $name]
+    while {[llength $work] > 0} {
+      set net [lindex $work end]
+      set work [lrange $work 0 end-1]
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      if {[dict exists $owners $net]} {
+        lappend ends {*}[dict get $owners $net]
+      }
+      if {[dict exists $readers $net]} {
+        foreach reader [dict get $readers $net] {
+          if {[dict get $flops $reader]} {
+            lappend ends $reader
+          } else {
+            lappend work {*}[dict get $outputs $reader]
+          }
+        }
+      }
+    }
+    dict set result $name [lsort -unique $ends]
+  }
+  return $result
+}
+
 proc new_net_loads {cells rewires} {
   set readers [dict create]
   foreach cell $cells {
@@ -368,6 +441,7 @@ proc map_cells {cells rewires} {
     }
   }
   set readers [new_net_loads $cells $rewires]
+  set served [served_registers $cells $rewires]
 
   # Ideal places first: the median of what each cell connects to
   set places [dict create]
@@ -394,7 +468,7 @@ proc map_cells {cells rewires} {
       }
       dict set points_of $name $points
       dict set ideal $name [list [median [lmap point $points {lindex $point 0}]] [median [lmap point $points {lindex $point 1}]]]
-      dict set reach $name [reach_at [dict get $ideal $name]]
+      dict set reach $name [reach_at [dict get $ideal $name] [dict get $served $name]]
     }
     set previous $mapping
     set mapping [dict create]
