@@ -18,14 +18,14 @@ except = [
   "u_slice_allocator.held[1]",  # new flop on a clock leaf
   "u_slice_allocator.held[2]",  # new flop on a clock leaf
   "u_slice_allocator.held[3]",  # new flop on a clock leaf
-  "hold28957",  # moved by the repair
-  "_085801_",
-  "_085802_",
-  "_091814_",
-  "_091815_",
-  "_091816_",
-  "_091817_",
-  "rebuffer11082",
+  "_086180_",  # moved by the repair
+  "_086664_",
+  "_086665_",
+  "_086666_",
+  "_093058_",
+  "_097980_",
+  "_097981_",
+  "rebuffer10988",
 ]
 reason = "ECO A changes the allocator's logic on the routed base, whose macros, pins, clock tree and placement stay"
 
