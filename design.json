@@ -81,7 +81,6 @@
    "+test=tx",
    "+test=sweep",
    "+test=rxlong",
-   "+test=alloc_stat",
    "+test=reset_bb",
    "+test=reset_ring",
    "+test=reset_both",

@@ -3043,16 +3043,14 @@ module wisun_bb_tb;
     write_plan(0);
   endtask
 
-  // ------------------------------------------------------------------
-  // Run: alloc_stat
-
   // Every reject is reported by exactly one read of ALLOC_STAT (Control and status). Frames hold all four
   // slices, and a burst of CCA requests to a fifth channel meets no free slice and none that may be
   // preempted, so that each ends NO_SLICE, one result every few tens of cycles. The host reads ALLOC_STAT
-  // back to back meanwhile, in random phase, and the rejects of all reads must add up to the burst.
+  // back to back meanwhile, in random phase, and the rejects of all reads must add up to the burst. Plan 0
+  // must have 32 channels, and every slice must be free.
   localparam int ALLOC_STAT_BURST = 1500;
 
-  task automatic run_alloc_stat();
+  task automatic alloc_stat_burst();
     byte unsigned psdu[$];
     bit [31:0]    d;
     bit [31:0]    status0;
@@ -3065,10 +3063,6 @@ module wisun_bb_tb;
     int           reported;
     int           nonzero;
 
-    bring_up(0, 0);
-
-    // Plan 0 with 32 channels, and no schedule enabled
-    alloc_plan();
     reg_write(A_SCHED_CTRL, 32'd0);
 
     // A CCA on each of channels 3, 5, 7 and 9 takes a slice while a 300 kb/s frame of 160 to 280 bytes is
@@ -3323,6 +3317,9 @@ module wisun_bb_tb;
     set_plan_enable(1, 1);
     transmit_busy(tx_explicit(1, 8'd7, 0), psdu);
     check_frames_received();
+
+    // Rejects and reads of ALLOC_STAT that meet
+    alloc_stat_burst();
   endtask
 
   // ------------------------------------------------------------------
@@ -3407,7 +3404,6 @@ module wisun_bb_tb;
       "tx":         run_tx();
       "sweep":      run_sweep_test();
       "rxlong":     run_rxlong();
-      "alloc_stat": run_alloc_stat();
       "reset_bb":   run_reset(1, 0);
       "reset_ring": run_reset(0, 1);
       "reset_both": run_reset(1, 1);
