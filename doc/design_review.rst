@@ -279,8 +279,8 @@ for revisions A and B from the specification.
        the first synthesis.
      - minor
      - The script reads the chains of its starting database. The current
-       RTL gives 9,744 registers, which are 9,591 on ``clk_bb``, 147 on
-       ``clk_ring`` and 6 first synchronizer stages.
+       RTL gives 9,745 registers, which are 9,590 on ``clk_bb``, 148 on
+       ``clk_ring`` and 7 first synchronizer stages.
      - ``make check-final``, ``make scan-shift``
    * - E16
      - A new flop with its reset on the wrong net passes an equivalence check

@@ -424,18 +424,18 @@ the northernmost, of equal length within one flip-flop. Chain ``n`` runs from
    * - 2
      - ``clk_bb``
      - 1,382
-     - 1,383
-     - 1,383
+     - 1,382
+     - 1,382
    * - 3
      - ``clk_bb``
-     - 1,382
-     - 1,382
-     - 1,382
+     - 1,381
+     - 1,383
+     - 1,383
    * - 4
      - ``clk_bb``
      - 1,382
-     - 1,383
-     - 1,383
+     - 1,382
+     - 1,382
    * - 5
      - ``clk_bb``
      - 1,382
@@ -448,18 +448,18 @@ the northernmost, of equal length within one flip-flop. Chain ``n`` runs from
      - 1,383
    * - 7
      - ``clk_ring``
-     - 147
-     - 147
-     - 147
+     - 148
+     - 148
+     - 148
 
 The base carries 82 spare flip-flops, which shift with the others, so its
-``clk_bb`` chains hold 9,673 flip-flops. ECO A inserts its 4 new flip-flops
+``clk_bb`` chains hold 9,672 flip-flops. ECO A inserts its 4 new flip-flops
 into the ``clk_bb`` chains that an equal split of the new total makes one
-longer, never at a chain's end (9,677). ECO B uses two of the spare
+longer, never at a chain's end (9,676). ECO B uses two of the spare
 flip-flops and changes no chain, so revision B has revision A's chains. The
 ECO runs write the lengths to ``build/eco_a/scan_chains.rpt`` and
 ``build/eco_b/scan_chains.rpt``, and the scan shift of each level's routed
-netlist found these lengths (own checks in the working tree of e6547c5).
+netlist found these lengths (own checks of the build at commit 352bafa).
 
 .. list-table::
    :header-rows: 1

@@ -335,9 +335,9 @@ clock checks alone.
 
 Scan is full: every flip-flop but the first stage of each synchronizer is a
 scan flip-flop. Chains never mix the clocks: chains 0 to 6 are on ``clk_bb`` and
-chain 7 on ``clk_ring``. With 9,591 scan flip-flops on ``clk_bb`` the seven chains are
-1,370 or 1,371 long, which at 25 MHz shift in 55 us. The ``clk_ring`` chain
-holds 147.
+chain 7 on ``clk_ring``. With 9,590 scan flip-flops on ``clk_bb`` the seven chains are
+1,370 long, which at 25 MHz shift in 55 us (1,381 or 1,382 with the spare
+flip-flops, see Spare cells). The ``clk_ring`` chain holds 148.
 
 Allowances for the later changes
 --------------------------------
@@ -630,7 +630,11 @@ and a netlist, in this order:
    reuses the base's energy compare and adds two or three gates, and bit 16
    of the read data is the old read with one choice gate. Each choice gate is
    proved equal to the changed netlist before it is taken (see
-   ``runs/eco_runs.rst``).
+   ``runs/eco_runs.rst``). A choice gate reads the old select from the net
+   that old logic drives, or from its complement through a new inverter, and
+   never from a buffer or inverter behind that net, which moves to the new
+   select with the other loads. While the selects' cones are built, no net
+   whose function the moved loads change is reused.
 3. Place the new cells in free rows next to the cells they connect to, with
    every existing instance locked. ECO A's cells go near the use-flag
    registers of the allocator (about x 1,490 to 1,560 um, y 650 to 700 um),
@@ -638,7 +642,9 @@ and a netlist, in this order:
    registers, its ``seen`` gates next to the allocator's use flags, and its
    register bit near the threshold's flops. The free row area (see Room) is
    far more than either ECO needs.
-4. Move existing instances only where a new cell finds no site. The script
+4. Mend fanout, slew and capacitance on the nets that the change touched;
+   every other net met its limits in the routed base. Move existing
+   instances only where a new cell finds no site. The script
    counts every instance whose location or orientation differs from the
    starting database, fill excepted, and stops when the count exceeds 300.
 5. Join each new flop to an existing clock leaf. The tree was built in
@@ -658,12 +664,13 @@ and a netlist, in this order:
    lengths as an equal split of the ``clk_bb`` flops. The script therefore
    traces the chains of its starting database and gives each new flop to a
    chain that the equal split makes one longer, after the nearest flop of that
-   chain. The RTL synthesizes to 9,744 registers, which are 9,591 scan flops
-   on ``clk_bb``, 147 on ``clk_ring`` and the 6 first synchronizer stages (the
+   chain. The RTL synthesizes to 9,745 registers, which are 9,590 scan flops
+   on ``clk_bb``, 148 on ``clk_ring`` and the 7 first synchronizer stages (the
    first synthesis had 9,727, from an earlier RTL). ECO A takes ``clk_bb`` to
-   9,595 flops (chains of 1,370 and 1,371) and ECO B to 9,597 (every chain
-   1,371). A new flop can still join a chain whose nearest flop lies in another
-   strip, up to about 550 um away. The script times and repairs in functional
+   9,594 flops (chains of 1,370 and 1,371) and ECO B to 9,596 (chains of 1,370
+   and 1,371). A new flop can still join a chain whose nearest flop lies in
+   another strip: on the current base ECO A's ``held[3]`` joins chain 0
+   621 um away. The script times and repairs in functional
    mode only, where ``scan_en`` is held at 0, so it neither times such a scan
    wire in shift mode nor buffers it. The revision's sign-off run judges it,
    since it times the shift mode at both corners and checks slew and
@@ -1072,7 +1079,10 @@ ECO B needs at least 5 buf_2 between rooms. With the 2
 of its difference and the 10 of its repair that is 17, against 24 in the room
 clusters and 2 in every grid cluster.
 
-The mapping assigns the whole difference at once, as a matching of cells to
+A room's reach binds a cell that takes part in the room's timing: a register
+of the room is in the change's fan-out from the cell, is the cell, or is read
+by it directly. Any other cell has the core's reach, also inside a room. The
+mapping assigns the whole difference at once, as a matching of cells to
 free spares of their kind with reach as a hard bound, so that no early choice
 takes the last spare of a kind that a later cell needs. Where a kind has no
 free spare in reach, the cell is built from spares in reach by the table
@@ -1376,8 +1386,8 @@ cell in reach. The D path of the ``CCA_CTRL`` bit starts at the ring bridge's
 by clock in the constraints and named by the bridge's registers in sign-off's
 crossing entries, so it covers a spare flop as it stands.
 
-The 82 spare flip-flops take the ``clk_bb`` chains from 9,591 to 9,673 flops,
-1,381 or 1,382 a chain, and ECO A's four make that 9,677 flops of 1,382 or
+The 82 spare flip-flops take the ``clk_bb`` chains from 9,590 to 9,672 flops,
+1,381 or 1,382 a chain, and ECO A's four make that 9,676 flops of 1,382 or
 1,383 in the first stepping, which ECO B then keeps. The longest chain shifts
 in 55.3 us at 25 MHz, against 54.8 us today, and the chain table of the
 integration notes changes with the base. The scan-shift check counts the scan
