@@ -386,9 +386,9 @@ check-mask-change-bad: $(BUILD)/eco_a/final.gds scripts/compare_gds_layers.py sc
 	grep '^FAIL     Activ.drawing (1/0)' $(BUILD)/eco_a/mask_base.log
 	@rm -f $(BUILD)/eco_a/mask_metal.gds $(BUILD)/eco_a/mask_base.gds
 
-# Compare the three levels' final DEFs and GDS files with release 2.0's record: the DEFs byte for byte, the
+# Compare the three levels' final DEFs and GDS files with release 2.2's record: the DEFs byte for byte, the
 # GDS files with their date records blanked
-RELEASE_DIGESTS := runs/release_2_0_digests.txt
+RELEASE_DIGESTS := runs/release_2_2_digests.txt
 .PHONY: check-release-digests check-release-digests-bad
 check-release-digests: $(B)/final.def $(B)/final.gds $(foreach r,$(ECO_REVISIONS),$(BUILD)/$(r)/final.def $(BUILD)/$(r)/final.gds) \
   scripts/gds_digest.py $(RELEASE_DIGESTS)
