@@ -175,7 +175,17 @@ clocks and estimated wires, so they are estimates.
      - 0 (router), drc not finished
      - 285 and 131 cells added
 
+   * - release 2.2: new RTL, new base, both ECOs again, sign-off of all levels (release_2_2.rst)
+     - layouts of 352bafa, sign-off at a1c20c4
+     - GDS, full sign-off of three levels (SIGNOFF OPEN, mutants)
+     - +0.808 sign-off (all three levels)
+     - 0
+     - +0.073 (fast corner)
+     - 2 tracks on 2 gcell edges (base's global route)
+     - 0 (deck), 0 (router)
+     - 48.8% utilization; ECO A 61 cells added, 1 moved; ECO B none
+
 ``runs/signoff.csv`` is written by the sign-off command with ``--record``
 and holds the figures that its ``record`` check compares, from the release
-2.0 run (``make signoff SIGNOFF_RECORD=--record`` in a clean clone of commit
-db5c2de).
+2.2 run (``scripts/signoff_levels.sh build --record`` in a worktree of
+commit a1c20c4).
